@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 BUILD = build/icd_engine
 NUM_CORES ?= 8
@@ -9,28 +10,85 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = $(BUILD)/results/asap7/icd_engine/base
+FINAL = $(BUILD)/results/asap7/icd_engine/leakage
+VIEWS = $(BUILD)/views
+STAMPS = $(BUILD)/stamps
 
+RTL = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SOURCES = $(RTL) flow/config.mk constraints/func.sdc
 FLOORPLAN_SOURCES = flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/floorplan.py flow/pins.py constraints/func.sdc
-PLACE_SOURCES = flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+PLACE_SOURCES = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/detail_place.tcl
+CTS_SOURCES = flow/config.mk flow/pre_cts.tcl flow/cts.tcl constraints/func.sdc
+ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
+FINISH_SOURCES = flow/config.mk flow/final_report.tcl
+LEAKAGE_SOURCES = flow/config.mk eco/leakage_recovery.tcl
 
-.PHONY: synth floorplan place early check-floorplan test-floorplan clean-flow test test-model test-unit test-bench
+.PHONY: synth floorplan place cts route finish leakage gds views lef lib netlist spef sdc signoff early \
+  check-floorplan test-floorplan scan-shift test-scan xprop vt-report clean-flow test test-model test-unit test-bench FORCE
 
-synth:
-	$(ORFS) synth
+# stage stamps
+# A stage runs again when the content of its sources or its command changes, not their dates, so that a fresh
+# checkout over a kept build folder redoes nothing. Each stamp is rewritten only when its hash differs.
+define stamp
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@{ echo '$(ORFS)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call stamp,synth,$(SYNTH_SOURCES)))
+$(eval $(call stamp,floorplan,$(FLOORPLAN_SOURCES)))
+$(eval $(call stamp,place,$(PLACE_SOURCES)))
+$(eval $(call stamp,cts,$(CTS_SOURCES)))
+$(eval $(call stamp,route,$(ROUTE_SOURCES)))
+$(eval $(call stamp,finish,$(FINISH_SOURCES)))
+$(eval $(call stamp,leakage,$(LEAKAGE_SOURCES)))
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SOURCES)
+# flow stages
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.odb
 	$(ORFS) do-floorplan
 
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SOURCES)
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 
-floorplan: synth
-	$(MAKE) --no-print-directory $(RESULTS)/2_floorplan.odb
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+	$(ORFS) do-cts
 
-place: floorplan
-	$(MAKE) --no-print-directory $(RESULTS)/3_place.odb
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+	$(ORFS) do-route
 
+$(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# leakage recovery
+# the ECO swaps cells toward RVT by slack on the routed database and writes the fill stage of its own variant,
+# from which the flow's final report and GDS stream run again
+$(FINAL)/6_final.odb: $(STAMPS)/leakage.sha $(RESULTS)/6_final.odb
+	mkdir -p $(FINAL) $(BUILD)/logs/asap7/icd_engine/leakage $(BUILD)/reports/asap7/icd_engine/leakage
+	ECO_SOURCE=$(RESULTS) ECO_RESULTS=$(FINAL) openroad -no_splash -threads $(NUM_CORES) -exit \
+	  eco/leakage_recovery.tcl 2>&1 | tee $(BUILD)/logs/asap7/icd_engine/leakage/6_0_leakage.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	$(ORFS) FLOW_VARIANT=leakage do-6_report do-gds
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+finish: $(RESULTS)/6_final.odb
+leakage: $(FINAL)/6_final.odb
+
+# hand-off views, from the database after leakage recovery
+gds: leakage
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/6_final.gds $(VIEWS)/icd_engine.gds
+
+views: gds lef lib netlist spef sdc
+
+# checks on the placed database
 early: place
 	signoff run signoff/icd_engine.toml --early $(RESULTS)/3_place.odb
 
@@ -40,6 +98,28 @@ check-floorplan: place
 
 test-floorplan: place
 	tests/floorplan/run.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(BUILD)/floorplan-tests
+
+# sign-off
+# the command judges the final database; the project's own scripts cover what it does not
+signoff: views
+	signoff run signoff/icd_engine.toml --out build/signoff/icd_engine; echo "signoff exit $$?" > $(BUILD)/verdicts.txt
+	$(MAKE) --no-print-directory scan-shift xprop vt-report check-floorplan -k; echo "own scripts exit $$?" >> $(BUILD)/verdicts.txt
+	cat $(BUILD)/verdicts.txt
+	! grep -v "exit 0" $(BUILD)/verdicts.txt
+
+# own scripts
+scan-shift: leakage
+	python3 scripts/scan_shift.py $(FINAL)/6_final.odb --work $(BUILD)/scan-shift
+
+test-scan: place
+	tests/scan/run.sh $(RESULTS)/3_place.odb $(BUILD)/scan-tests
+
+xprop: synth
+	tests/xprop/run.sh --netlist $(RESULTS)/1_2_yosys.v build/xprop
+
+vt-report: leakage
+	openroad -no_splash -exit -threads 2 -python scripts/vt_report.py $(FINAL)/6_final.odb $(BUILD)/reports/vt_report.tsv \
+	  --sdc $(FINAL)/6_final.sdc
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -54,4 +134,5 @@ test-unit:
 	tests/unit/run.sh build/unit
 
 test-bench:
-	signoff run signoff/icd_engine.toml --only lock,design,bench,mutants --out build/signoff/bench -j $(NUM_CORES)
+	signoff run signoff/icd_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench \
+	  -j $(NUM_CORES)

@@ -15,6 +15,10 @@ SOUTH = ["vox_out", "band_out", "band_in", "coef", "vox_in"]
 PIN_LAYERS = {"M5", "M7"}
 SIGNAL_TOP = "M7"
 SUPPLY_LAYERS = {"M8", "M9"}
+SCAN_ENABLE = "scan_en"
+BUFFERS = ("BUF", "HB")
+INVERTERS = ("INV",)
+PLAIN_FLOPS = ("DFF",)
 
 results = []
 
@@ -236,7 +240,7 @@ def trace_scan(net, latches):
         pin = iterm.getMTerm().getName()
         if master.startswith("SDFH") and pin == "SI":
             found.append(inst)
-        elif master.startswith("BUF") or master.startswith("DLL"):
+        elif master.startswith(BUFFERS) or master.startswith("DLL"):
             output = inst.findITerm("Q" if master.startswith("DLL") else "Y").getNet()
             if output is not None:
                 before = len(found)
@@ -265,13 +269,83 @@ def clock_of(inst):
     return None
 
 
+def data_source(iterm):
+    net = iterm.getNet()
+    while net is not None:
+        driver = next((item for item in net.getITerms() if item.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if not inst.getMaster().getName().startswith(BUFFERS + INVERTERS):
+            return inst
+        net = inst.findITerm("A").getNet()
+    return None
+
+
+def functional_loads(net):
+    loads = [bterm for bterm in net.getBTerms() if not bterm.getName().startswith("scan_out")]
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
+        if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+            continue
+        if master.startswith(BUFFERS + INVERTERS):
+            output = inst.findITerm("Y").getNet()
+            loads += functional_loads(output) if output is not None else []
+        else:
+            loads.append(iterm)
+    return loads
+
+
+def first_stage(flop):
+    # a flop that samples another clock's flop and feeds one flop of its own clock alone has a synchroniser's
+    # shape, and a chain that ends on it gives the crossing a second load at scan_out
+    source = data_source(flop.findITerm("D"))
+    if source is None or not source.getMaster().getName().startswith("SDFH") or clock_of(source) == clock_of(flop):
+        return False
+    loads = functional_loads(flop.findITerm("QN").getNet())
+    return (len(loads) == 1 and isinstance(loads[0], odb.dbITerm) and loads[0].getMTerm().getName() == "D"
+            and loads[0].getInst().getMaster().getName().startswith("SDFH")
+            and clock_of(loads[0].getInst()) == clock_of(flop))
+
+
+def scan_enable_loads(block):
+    reached = {}
+    port = block.findBTerm(SCAN_ENABLE)
+    pending = [(port.getNet(), False)] if port is not None and port.getNet() is not None else []
+    while pending:
+        net, inverted = pending.pop()
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith(BUFFERS + INVERTERS):
+                output = inst.findITerm("Y").getNet()
+                if output is not None:
+                    pending.append((output, inverted != master.startswith(INVERTERS)))
+            else:
+                reached[(inst.getName(), iterm.getMTerm().getName())] = inverted
+    return reached
+
+
 def check_chains(block):
     flops = {inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
-    plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFFHQN")]
+    plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith(PLAIN_FLOPS)]
+    ports = {prefix: sum(1 for bterm in block.getBTerms() if bterm.getName().startswith(prefix + "["))
+             for prefix in ("scan_in", "scan_out")}
     lengths = []
+    ends = []
     faults = []
+    lockup_faults = []
+    lockups = 0
     if plain:
         faults.append(f"{len(plain)} flops without scan, {plain[0]} first")
+    for prefix, count in ports.items():
+        if count != CHAINS:
+            faults.append(f"{count} {prefix} ports")
     seen = set()
     for chain in range(CHAINS):
         port = block.findBTerm(f"scan_in[{chain}]")
@@ -281,7 +355,7 @@ def check_chains(block):
         latches = []
         targets = trace_scan(port.getNet(), latches)
         length = 0
-        previous_clock = None
+        previous = None
         while True:
             if len(targets) != 1:
                 faults.append(f"chain {chain} branches or stops after {length} flops")
@@ -290,6 +364,9 @@ def check_chains(block):
             if isinstance(target, odb.dbBTerm):
                 if target.getName() != f"scan_out[{chain}]":
                     faults.append(f"chain {chain} ends at {target.getName()}")
+                else:
+                    lengths.append(length)
+                    ends.append((chain, previous))
                 break
             if target.getName() in seen:
                 faults.append(f"chain {chain} loops at {target.getName()}")
@@ -297,17 +374,53 @@ def check_chains(block):
             seen.add(target.getName())
             length += 1
             clock = clock_of(target)
-            if previous_clock and clock != previous_clock and not latches:
-                faults.append(f"chain {chain} passes from {previous_clock} to {clock} without a lockup latch")
-            previous_clock = clock
+            launch = clock_of(previous) if previous else None
+            if launch and clock != launch and not latches:
+                lockup_faults.append(f"chain {chain} passes from {launch} to {clock} without a lockup latch")
+            for latch in latches:
+                lockups += 1
+                if not latch.getMaster().getName().startswith("DLL") or clock_of(latch) != launch:
+                    lockup_faults.append(f"{latch.getName()} on chain {chain} is not a low-transparent latch on "
+                                         f"{launch}")
+            previous = target
             latches = []
             targets = trace_scan(target.findITerm("QN").getNet(), latches)
-        lengths.append(length)
-    if len(lengths) == CHAINS and max(lengths) - min(lengths) > 1:
-        faults.append(f"chains unbalanced: {lengths}")
     if seen != flops:
         faults.append(f"{len(flops - seen)} scan flops on no chain")
-    report("chains", not faults, "; ".join(faults[:4]) or f"{CHAINS} chains of {min(lengths)} to {max(lengths)} flops")
+    report("chains", not faults, "; ".join(faults[:4]) or
+           f"{CHAINS} chains from scan_in to scan_out hold all {len(flops)} scan flops, each once")
+
+    # the stitch splits the flops into equal bands, so lengths differ by one at most
+    balanced = len(lengths) == CHAINS and max(lengths) - min(lengths) <= 1
+    report("chain balance", balanced, f"{len(lengths)} complete chains of {min(lengths, default=0)} to "
+           f"{max(lengths, default=0)} flops")
+    report("lockups", not lockup_faults, "; ".join(lockup_faults[:4]) or
+           f"{lockups} lockup latches, one at each change of clock domain")
+
+    synchronisers = [f"chain {chain} ends on {flop.getName()}, a synchroniser's first stage"
+                     for chain, flop in ends if flop is not None and first_stage(flop)]
+    if len(ends) != CHAINS:
+        synchronisers.append(f"only {len(ends)} of {CHAINS} chains reach their scan_out")
+    report("chain ends", not synchronisers, "; ".join(synchronisers[:4]) or
+           f"{len(ends)} chains end on flops outside any synchroniser")
+
+    reached = scan_enable_loads(block)
+    missing = []
+    counts = {"SDFH": 0, "ICG": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        kind = next((kind for kind in counts if master.startswith(kind)), None)
+        if kind is None:
+            continue
+        counts[kind] += 1
+        state = reached.get((inst.getName(), "SE"))
+        if state is None:
+            missing.append(f"{SCAN_ENABLE} does not reach {inst.getName()}/SE")
+        elif state:
+            missing.append(f"{SCAN_ENABLE} reaches {inst.getName()}/SE inverted")
+    report("scan enable", not missing, "; ".join(missing[:4]) or
+           f"{SCAN_ENABLE} reaches SE of {counts['SDFH']} scan flops and {counts['ICG']} clock gates "
+           "through buffers")
 
 
 def check_layers(db, block, config, limits):

@@ -1,11 +1,17 @@
 include = "signoff/icd_engine.limits.toml"
 design = "design.json"
 related_clocks = [["core_clk", "axi_clk"]]
+# the gate-level and proof checks of 82,000 cells outlast the default time-outs
+patience = 4
+
+[vars]
+# the base run before leakage recovery is judged with -D variant=base
+variant = "leakage"
 
 [files]
 synth = "build/icd_engine/results/asap7/icd_engine/base/1_2_yosys.v"
-odb = "build/icd_engine/results/asap7/icd_engine/base/6_final.odb"
-gds = "build/icd_engine/results/asap7/icd_engine/base/6_final.gds"
+odb = "build/icd_engine/results/asap7/icd_engine/$variant/6_final.odb"
+gds = "build/icd_engine/results/asap7/icd_engine/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
