@@ -10,6 +10,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = $(BUILD)/results/asap7/icd_engine/base
+FIXED = $(BUILD)/results/asap7/icd_engine/fix
 FINAL = $(BUILD)/results/asap7/icd_engine/leakage
 VIEWS = $(BUILD)/views
 STAMPS = $(BUILD)/stamps
@@ -22,9 +23,10 @@ PLACE_SOURCES = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/d
 CTS_SOURCES = flow/config.mk flow/pre_cts.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
 FINISH_SOURCES = flow/config.mk flow/final_report.tcl
-LEAKAGE_SOURCES = flow/config.mk eco/leakage_recovery.tcl
+FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/timing_fix.tcl
+LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl
 
-.PHONY: synth floorplan place cts route finish leakage gds views lef lib netlist spef sdc signoff early \
+.PHONY: synth floorplan place cts route finish fix leakage gds views lef lib netlist spef sdc signoff early \
   check-floorplan test-floorplan scan-shift test-scan xprop vt-report clean-flow test test-model test-unit test-bench FORCE
 
 # stage stamps
@@ -42,6 +44,7 @@ $(eval $(call stamp,place,$(PLACE_SOURCES)))
 $(eval $(call stamp,cts,$(CTS_SOURCES)))
 $(eval $(call stamp,route,$(ROUTE_SOURCES)))
 $(eval $(call stamp,finish,$(FINISH_SOURCES)))
+$(eval $(call stamp,fix,$(FIX_SOURCES)))
 $(eval $(call stamp,leakage,$(LEAKAGE_SOURCES)))
 
 # flow stages
@@ -63,14 +66,25 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
+# timing fix
+# the last setup, hold and slew misses of the extracted layout are repaired on the routed database, and only the
+# nets of new and resized cells are routed again
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+
+$(FIXED)/6_final.odb: $(STAMPS)/fix.sha $(RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/logs/asap7/icd_engine/fix $(BUILD)/reports/asap7/icd_engine/fix
+	$(ORFS) FLOW_VARIANT=fix ECO_SOURCE=$(abspath $(RESULTS)) $(ECO_MARGINS) RUN_SCRIPT=eco/timing_fix.tcl \
+	  RUN_LOG_NAME_STEM=6_0_timing_fix run
+	$(ORFS) FLOW_VARIANT=fix do-6_report
+
 # leakage recovery
-# the ECO swaps cells toward RVT by slack on the routed database and writes the fill stage of its own variant,
-# from which the flow's final report and GDS stream run again
-$(FINAL)/6_final.odb: $(STAMPS)/leakage.sha $(RESULTS)/6_final.odb
-	mkdir -p $(FINAL) $(BUILD)/logs/asap7/icd_engine/leakage $(BUILD)/reports/asap7/icd_engine/leakage
-	ECO_SOURCE=$(RESULTS) ECO_RESULTS=$(FINAL) openroad -no_splash -threads $(NUM_CORES) -exit \
-	  eco/leakage_recovery.tcl 2>&1 | tee $(BUILD)/logs/asap7/icd_engine/leakage/6_0_leakage.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+# cells are swapped toward RVT by slack on the repaired database, which keeps every footprint and wire, and the
+# flow's final report and GDS stream run again on the result
+$(FINAL)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
+	mkdir -p $(BUILD)/logs/asap7/icd_engine/leakage $(BUILD)/reports/asap7/icd_engine/leakage
+	$(ORFS) FLOW_VARIANT=leakage BASE_ODB=$(abspath $(FIXED))/6_final.odb BASE_SDC=$(abspath $(FIXED))/6_final.sdc \
+	  BASE_SPEF=$(abspath $(FIXED))/6_final.spef RUN_SCRIPT=eco/leakage_recovery.tcl \
+	  RUN_LOG_NAME_STEM=6_0_leakage_recovery run
 	$(ORFS) FLOW_VARIANT=leakage do-6_report do-gds
 
 synth: $(RESULTS)/1_synth.odb
@@ -79,14 +93,41 @@ place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
+fix: $(FIXED)/6_final.odb
 leakage: $(FINAL)/6_final.odb
 
 # hand-off views, from the database after leakage recovery
+VIEWS_RUN = FLOW_HOME=$(FLOW_HOME) DATABASE=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) SPEF=$(VIEWS)/icd_engine.spef \
+  openroad -no_splash -threads 2 -exit
+
 gds: leakage
 	mkdir -p $(VIEWS)
 	cp $(FINAL)/6_final.gds $(VIEWS)/icd_engine.gds
 
+lef: leakage
+	mkdir -p $(VIEWS)
+	$(VIEWS_RUN) flow/views/abstract.tcl
+
+spef: leakage
+	mkdir -p $(VIEWS)
+	$(VIEWS_RUN) flow/views/parasitics.tcl
+
+# one corner a session, since with several loaded the fast model takes the slow clock-to-output
+lib: spef
+	for corner in ss tt ff; do CORNER=$$corner $(VIEWS_RUN) flow/views/timing.tcl || exit 1; done
+
+netlist: leakage
+	mkdir -p $(VIEWS)
+	cp $(FINAL)/6_final.v $(VIEWS)/icd_engine.v
+
+sdc: spef
+	for mode in func shift; do MODE=$$mode $(VIEWS_RUN) flow/views/constraints.tcl || exit 1; done
+
 views: gds lef lib netlist spef sdc
+	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) openroad -no_splash -threads 2 -exit flow/views/check.tcl
+	for mode in func shift; do \
+	  FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) MODE=$$mode sta -no_splash -exit flow/views/check_constraints.tcl || exit 1; \
+	done
 
 # checks on the placed database
 early: place

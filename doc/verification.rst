@@ -92,8 +92,41 @@ lane_reduction needs a super-voxel whose errors are all near +32767, which no ca
 of the curvature cannot occur, since the largest curvature with the largest prior, 273,538,083,840, lies below
 2^39. Coverage is not part of CI yet.
 
-Not run yet
------------
+Gate level and layout
+---------------------
 
-Gate-level simulation of the synthesized and final netlists, the scan shift simulation and the four-state
-simulation after reset come with the first full pass to GDS.
+The sign-off run of the first full pass (``runs/first-pass.rst``) ran every bench run on the synthesised and
+the final netlists from three random starts and from all ones, and proved the final netlist equal to the
+synthesised one and to the RTL with scan_en held at 0. Three scripts of the project cover what the sign-off
+tool does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - bad inputs that it is seen to fail on
+   * - ``scripts/scan_shift.py``
+     - Traces each of the eight chains from scan_out back to scan_in through the netlist, counts the inverting
+       stages and lockup latches, and shifts a walking one and random bits through every chain in Verilator
+       with scan_en high, in phase and with either clock leading by 1 ns.
+     - ``tests/scan/run.sh``: a link moved to another chain, an open link, a lockup latch removed, one scan
+       enable tied low
+   * - ``tests/xprop/run.sh``
+     - Icarus from an all-unknown start: after both resets at their minimum length, every control output is
+       known for 500 cycles and every register reads its reset value, on the RTL and on the synthesised
+       netlist with four-state cell models.
+     - a missing reset on bvalid and on the band input's enable, flop models that start at 0, a core reset
+       never applied
+   * - ``scripts/vt_report.py``
+     - Vt mix by count and area over the standard cells (taps, fill and decap apart), and the TT leakage by
+       class, from a database; fails outside 32% SLVT or 30% RVT.
+     - a copy with half the RVT cells turned SLVT, an unreadable database
+   * - ``scripts/check_floorplan.py``
+     - Floorplan, macros, pins and supplies, and now the chains: eight of them, balanced within one flop,
+       lockup latches at each change of clock, no chain ending on a synchroniser, scan_en on every SE pin.
+     - ``tests/floorplan/run.sh``: ten bad databases
+
+The four-state simulation covers idle inputs after one simultaneous reset. It does not start an operation,
+put unknowns on the data inputs or run in scan mode. The scan shift simulation is zero-delay: skew between the
+clocks appears only as one clock leading the other.

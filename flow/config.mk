@@ -54,7 +54,12 @@ export AXI_CLOCK_ROOT_BUFFER = BUFx2_ASAP7_75t_L
 # timing is repaired in the hook, once the constraints have been read against the built tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_TREE_SDC := $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# margins over the flow's estimates, since the first routed run, once extracted, missed setup by 14 ps, hold at
+# the SRAM inputs by 5 ps and the slew limit by 23% where the global route's estimate had met them
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 20
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl

@@ -1,7 +1,9 @@
 set block [ord::get_db_block]
 
 # srams onto the register tree
-# each SRAM takes the leaf net of the nearest leaf buffer of its own clock
+# each SRAM takes the leaf net of the nearest leaf buffer of its own clock that holds no other SRAM, since two
+# SRAM clock pins on one leaf broke the clock slew limit at its flops
+set taken {}
 foreach entry $::sram_clock_pins {
   lassign $entry pin root
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -18,7 +20,7 @@ foreach entry $::sram_clock_pins {
         break
       }
     }
-    if {!$leaf} continue
+    if {!$leaf || [$output getName] in $taken} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -31,6 +33,7 @@ foreach entry $::sram_clock_pins {
   }
   set leaf_net [[$best findITerm Y] getNet]
   $pin connect $leaf_net
+  lappend taken [$leaf_net getName]
   puts "[[$pin getInst] getName] on [$leaf_net getName], [expr {$best_distance / 1000.0}] um from its leaf buffer"
 }
 estimate_parasitics -placement
@@ -57,7 +60,7 @@ while {$gap > 10 && $added < 40} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation {*}$location
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     foreach load [$port_net getITerms] {
       $load disconnect
