@@ -11,7 +11,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 RESULTS = $(BUILD)/results/asap7/icd_engine/base
 FIXED = $(BUILD)/results/asap7/icd_engine/fix
-FINAL = $(BUILD)/results/asap7/icd_engine/leakage
+LEAKAGE = $(BUILD)/results/asap7/icd_engine/leakage
+FINAL = $(BUILD)/results/asap7/icd_engine/rail
 VIEWS = $(BUILD)/views
 STAMPS = $(BUILD)/stamps
 
@@ -24,9 +25,10 @@ CTS_SOURCES = flow/config.mk flow/pre_cts.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
 FINISH_SOURCES = flow/config.mk flow/final_report.tcl
 FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/timing_fix.tcl
-LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl
+LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl
+RAIL_SOURCES = flow/config.mk flow/final_report.tcl eco/rail_fix.tcl
 
-.PHONY: synth floorplan place cts route finish fix leakage gds views lef lib netlist spef sdc signoff early \
+.PHONY: synth floorplan place cts route finish fix leakage rail picture gds views lef lib netlist spef sdc signoff early \
   check-floorplan test-floorplan scan-shift test-scan xprop vt-report clean-flow test test-model test-unit test-bench FORCE
 
 # stage stamps
@@ -46,6 +48,7 @@ $(eval $(call stamp,route,$(ROUTE_SOURCES)))
 $(eval $(call stamp,finish,$(FINISH_SOURCES)))
 $(eval $(call stamp,fix,$(FIX_SOURCES)))
 $(eval $(call stamp,leakage,$(LEAKAGE_SOURCES)))
+$(eval $(call stamp,rail,$(RAIL_SOURCES)))
 
 # flow stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -80,12 +83,19 @@ $(FIXED)/6_final.odb: $(STAMPS)/fix.sha $(RESULTS)/6_final.odb
 # leakage recovery
 # cells are swapped toward RVT by slack on the repaired database, which keeps every footprint and wire, and the
 # flow's final report and GDS stream run again on the result
-$(FINAL)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
+$(LEAKAGE)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
 	mkdir -p $(BUILD)/logs/asap7/icd_engine/leakage $(BUILD)/reports/asap7/icd_engine/leakage
 	$(ORFS) FLOW_VARIANT=leakage BASE_ODB=$(abspath $(FIXED))/6_final.odb BASE_SDC=$(abspath $(FIXED))/6_final.sdc \
 	  BASE_SPEF=$(abspath $(FIXED))/6_final.spef RUN_SCRIPT=eco/leakage_recovery.tcl \
 	  RUN_LOG_NAME_STEM=6_0_leakage_recovery run
-	$(ORFS) FLOW_VARIANT=leakage do-6_report do-gds
+	$(ORFS) FLOW_VARIANT=leakage do-6_report
+
+# rail fix
+# cells whose supply rail runs along a macro halo without reaching a strap move two rows away from it
+$(FINAL)/6_final.odb: $(STAMPS)/rail.sha $(LEAKAGE)/6_final.odb
+	mkdir -p $(BUILD)/logs/asap7/icd_engine/rail $(BUILD)/reports/asap7/icd_engine/rail
+	$(ORFS) FLOW_VARIANT=rail ECO_SOURCE=$(abspath $(LEAKAGE)) RUN_SCRIPT=eco/rail_fix.tcl RUN_LOG_NAME_STEM=6_0_rail_fix run
+	$(ORFS) FLOW_VARIANT=rail do-6_report do-gds
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -94,21 +104,22 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
 fix: $(FIXED)/6_final.odb
-leakage: $(FINAL)/6_final.odb
+leakage: $(LEAKAGE)/6_final.odb
+rail: $(FINAL)/6_final.odb
 
-# hand-off views, from the database after leakage recovery
+# hand-off views, from the final database
 VIEWS_RUN = FLOW_HOME=$(FLOW_HOME) DATABASE=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) SPEF=$(VIEWS)/icd_engine.spef \
   openroad -no_splash -threads 2 -exit
 
-gds: leakage
+gds: rail
 	mkdir -p $(VIEWS)
 	cp $(FINAL)/6_final.gds $(VIEWS)/icd_engine.gds
 
-lef: leakage
+lef: rail
 	mkdir -p $(VIEWS)
 	$(VIEWS_RUN) flow/views/abstract.tcl
 
-spef: leakage
+spef: rail
 	mkdir -p $(VIEWS)
 	$(VIEWS_RUN) flow/views/parasitics.tcl
 
@@ -116,7 +127,7 @@ spef: leakage
 lib: spef
 	for corner in ss tt ff; do CORNER=$$corner $(VIEWS_RUN) flow/views/timing.tcl || exit 1; done
 
-netlist: leakage
+netlist: rail
 	mkdir -p $(VIEWS)
 	cp $(FINAL)/6_final.v $(VIEWS)/icd_engine.v
 
@@ -128,6 +139,11 @@ views: gds lef lib netlist spef sdc
 	for mode in func shift; do \
 	  FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) MODE=$$mode sta -no_splash -exit flow/views/check_constraints.tcl || exit 1; \
 	done
+
+# layout picture
+picture: rail
+	openroad -no_splash -exit -python scripts/layout_dump.py $(FINAL)/6_final.odb $(BUILD)/layout.json
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout.json runs/final.png
 
 # checks on the placed database
 early: place
@@ -149,7 +165,7 @@ signoff: views
 	! grep -v "exit 0" $(BUILD)/verdicts.txt
 
 # own scripts
-scan-shift: leakage
+scan-shift: rail
 	python3 scripts/scan_shift.py $(FINAL)/6_final.odb --work $(BUILD)/scan-shift
 
 test-scan: place
@@ -158,7 +174,7 @@ test-scan: place
 xprop: synth
 	tests/xprop/run.sh --netlist $(RESULTS)/1_2_yosys.v build/xprop
 
-vt-report: leakage
+vt-report: rail
 	openroad -no_splash -exit -threads 2 -python scripts/vt_report.py $(FINAL)/6_final.odb $(BUILD)/reports/vt_report.tsv \
 	  --sdc $(FINAL)/6_final.sdc
 

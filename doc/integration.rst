@@ -29,7 +29,9 @@ Power
 -----
 
 The block's grid is fed at its M9 pins. Its static IR drop of at most 3% on each rail is measured from those pins,
-with 3 mW for each band bank and 4 mW for each column buffer. The drop of the accelerator's grid between the bumps
+with 3 mW for each band bank and 4 mW for each column buffer. The sign-off tool adds these figures to the power
+that the macros' Liberty views give on the workload (about 2.8 mW each), so the block's drop is judged at about
+twice the stated macro power. The drop of the accelerator's grid between the bumps
 and the block's M9 pins adds to it, so the top must budget its own share of the chip's drop above the block's 3%.
 
 Pins
@@ -41,3 +43,35 @@ end. The layers and pitch of the 522 pins are given in the specification, sectio
 this edge and must present its pins in the same order, so that the channel between the two blocks runs straight. The
 register port, irq, the clocks, the resets and the scan ports are on the north edge. The block uses M1 to M7 for
 signals, and M8 and M9 for power only.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into ``build/icd_engine/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
+   * - layout
+     - ``icd_engine.gds``
+     - streamed with the platform's layer map; the SRAMs are empty cells, to be filled by the top's stream
+   * - abstract
+     - ``icd_engine.lef``
+     - signal pins on M5 and M7, supply pins as the M9 straps, one obstruction over the core on M1 to M8, M9 left
+       open so that the top's straps can cross the block
+   * - timing
+     - ``icd_engine_ss.lib``, ``icd_engine_tt.lib``, ``icd_engine_ff.lib``
+     - one corner a session, from extracted parasitics and the functional constraints without driving cells;
+       they carry no OCV margin, so the top applies its own derates to them
+   * - netlist
+     - ``icd_engine.v``
+     - without taps, fill and decap
+   * - parasitics
+     - ``icd_engine.spef``
+     - extracted with the platform's rules
+   * - constraints
+     - ``icd_engine_func.sdc``, ``icd_engine_shift.sdc``
+     - plain SDC written by OpenSTA for this netlist, with propagated clocks and the port budgets resolved

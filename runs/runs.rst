@@ -108,3 +108,23 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - not run
      - 10,734
      - clock-tree.rst
+   * - pass1
+     - 0791e5a (0530e5f)
+     - GDS, whole sign-off
+     - -13.8 (sign-off, SS)
+     - -0.016
+     - 4 endpoints at FF, -4.6
+     - 0
+     - 0 beyond stock
+     - 10,610
+     - first-pass.rst
+   * - pass2
+     - 3fb80a8 (0530e5f)
+     - GDS, whole sign-off
+     - +19.2 (sign-off, SS)
+     - 0
+     - none, +8.3 at FF
+     - 0
+     - 0 beyond stock
+     - 10,938
+     - second-pass.rst

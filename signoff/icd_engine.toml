@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
 [vars]
-# the base run before leakage recovery is judged with -D variant=base
-variant = "leakage"
+# the variants before the ECOs are judged with -D variant=base, fix or leakage
+variant = "rail"
 
 [files]
 synth = "build/icd_engine/results/asap7/icd_engine/base/1_2_yosys.v"
