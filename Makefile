@@ -24,9 +24,9 @@ PLACE_SOURCES = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/d
 CTS_SOURCES = flow/config.mk flow/pre_cts.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
 FINISH_SOURCES = flow/config.mk flow/final_report.tcl
-FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/timing_fix.tcl
+FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl
 LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl
-RAIL_SOURCES = flow/config.mk flow/final_report.tcl eco/rail_fix.tcl
+RAIL_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/rail_fix.tcl
 
 .PHONY: synth floorplan place cts route finish fix leakage rail picture gds views lef lib netlist spef sdc signoff early \
   check-floorplan test-floorplan scan-shift test-scan xprop vt-report clean-flow test test-model test-unit test-bench FORCE
@@ -79,6 +79,7 @@ $(FIXED)/6_final.odb: $(STAMPS)/fix.sha $(RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=fix ECO_SOURCE=$(abspath $(RESULTS)) $(ECO_MARGINS) RUN_SCRIPT=eco/timing_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_0_timing_fix run
 	$(ORFS) FLOW_VARIANT=fix do-6_report
+	cp $(FIXED)/6_1_fill.sdc $(FIXED)/6_final.sdc
 
 # leakage recovery
 # cells are swapped toward RVT by slack on the repaired database, which keeps every footprint and wire, and the
@@ -89,6 +90,7 @@ $(LEAKAGE)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
 	  BASE_SPEF=$(abspath $(FIXED))/6_final.spef RUN_SCRIPT=eco/leakage_recovery.tcl \
 	  RUN_LOG_NAME_STEM=6_0_leakage_recovery run
 	$(ORFS) FLOW_VARIANT=leakage do-6_report
+	cp $(LEAKAGE)/6_1_fill.sdc $(LEAKAGE)/6_final.sdc
 
 # rail fix
 # cells whose supply rail runs along a macro halo without reaching a strap move two rows away from it
@@ -96,6 +98,7 @@ $(FINAL)/6_final.odb: $(STAMPS)/rail.sha $(LEAKAGE)/6_final.odb
 	mkdir -p $(BUILD)/logs/asap7/icd_engine/rail $(BUILD)/reports/asap7/icd_engine/rail
 	$(ORFS) FLOW_VARIANT=rail ECO_SOURCE=$(abspath $(LEAKAGE)) RUN_SCRIPT=eco/rail_fix.tcl RUN_LOG_NAME_STEM=6_0_rail_fix run
 	$(ORFS) FLOW_VARIANT=rail do-6_report do-gds
+	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb

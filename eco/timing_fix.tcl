@@ -1,20 +1,4 @@
-# libraries and corners
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $file
-  }
-}
-
-# routed design
-set source $::env(ECO_SOURCE)
-read_db $source/6_final.odb
-read_sdc $source/6_final.sdc
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-read_spef -corner slow $source/6_final.spef
-read_spef -corner fast $source/6_final.spef
+source [file dirname [info script]]/load_routed.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
 proc report_slack {title} {
@@ -127,9 +111,6 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-estimate_parasitics -global_routing
-report_slack "after, estimated"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $source/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -52,3 +52,44 @@ report, so that each writes its database and DEF before extraction.
    margin, with every footprint and wire unchanged.
 3. rail (``eco/rail_fix.tcl``): the logic cells on rails that reach no strap within 15 um move two rows away
    from that rail, and their nets are routed again.
+
+ECO results
+-----------
+
+The fix stage found no slew, capacitance or setup miss on the extracted base and four hold endpoints under its
+10 ps margin at FF. It inserted four hold buffers and routed 367 nets again, converging to no marker; the
+flow's report on its extraction read +14.6 ps of setup and +7.5 ps of hold.
+
+The leakage stage swapped 15,241 SLVT cells to RVT, 3,170 SLVT cells to LVT and 10,077 LVT cells to RVT in
+350 s, and cut the standard cells' leakage at TT from 209.8 to 37.2 uW. The macros' 1,289 uW are untouched, so
+the block's leakage fell from 1.50 to 1.33 mW. Its own timing read +16.5 ps of setup at SS and +11.5 ps of hold
+at FF after the swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells before
+     - cells after
+     - area after (um2)
+     - TT leakage after (uW)
+   * - SLVT
+     - 19,885 (21.7%)
+     - 1,474 (1.6%)
+     - 155.4 (1.4%)
+     - 14.2
+   * - LVT
+     - 15,283 (16.7%)
+     - 8,376 (9.1%)
+     - 1,800.7 (16.5%)
+     - 15.8
+   * - RVT
+     - 56,437 (61.6%)
+     - 81,755 (89.2%)
+     - 8,981.7 (82.1%)
+     - 7.2
+
+The rail stage found 33 logic cells on rails without a strap within 15 um: 25 under the column buffers, among
+them the root of the core_clk tree, and 8 beside the banks at y = 93.96 um. The legaliser kept four of them on
+their rows (clkload8, hold15254, clkbuf_5_31_0_core_clk_regs, hold12881), since the moves only asked for a
+place two rows away. 70 nets were routed again, converging to no marker.
