@@ -128,3 +128,16 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - 0 beyond stock
      - 10,938
      - second-pass.rst
+   * - final
+     - 3138e02 (0530e5f)
+     - pass2 after the fix, leakage and rail stages; whole sign-off
+     - +13.6 (sign-off, SS)
+     - 0
+     - none, +3.4 at FF
+     - 0
+     - 0 beyond stock
+     - 10,938
+     - second-pass.rst
+
+RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
+paragraph declares it.

@@ -93,3 +93,38 @@ The rail stage found 33 logic cells on rails without a strap within 15 um: 25 un
 them the root of the core_clk tree, and 8 beside the banks at y = 93.96 um. The legaliser kept four of them on
 their rows (clkload8, hold15254, clkbuf_5_31_0_core_clk_regs, hold12881), since the moves only asked for a
 place two rows away. 70 nets were routed again, converging to no marker.
+
+Sign-off of the final database
+------------------------------
+
+``signoff run signoff/icd_engine.toml --record`` on the rail variant took 20 minutes and gave SIGNOFF PASS:
+28 checks passed and five had nothing to judge (no frozen table, no antenna rules in the kit, no rebuilt view,
+no hardened level, no listed fault); record wrote ``runs/signoff.csv`` from this run. ``runs/signoff-final.txt``
+holds its summary lines, and ``runs/signoff-pass1.txt`` those of the first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base of pass2
+     - final
+   * - setup, func, SS
+     - +19.2 ps
+     - +13.6 ps
+   * - hold, FF
+     - +8.3 ps
+     - +3.4 ps
+   * - static drop, VDD and VSS
+     - 0.84% and 3.74%
+     - 0.75% and 0.59%
+   * - power on the workload, TT
+     - 85.4 mW
+     - 84.4 mW
+   * - leakage, TT
+     - 1.51 mW
+     - 1.33 mW
+
+The Vt swaps cost 5.6 ps of setup and 4.9 ps of hold at FF against the base, which the leakage stage's own
+timing (+16.5 and +11.5 ps) did not show; its margins were judged on the flow's extraction. On the same
+database the scan shift simulation passed 8 of 8 chains, and ``scripts/vt_report.py`` wrote
+``runs/vt-final.tsv`` (its output, committed as generated).
