@@ -17,7 +17,9 @@ Base database
 
 The clock tree put each SRAM on a leaf of its own, 5 to 31 um from its buffer, and 14 root delay buffers brought
 axi_clk's mean insertion to 321 ps at SS against core_clk's 319 ps (180 and 194 ps at FF). The tree's repair
-inserted 8,080 hold buffers with the 20 ps margin. Detailed routing converged to no marker.
+inserted 8,080 hold buffers with the 20 ps margin. Global routing kept the platform's layer adjustment of 0.25
+on M2 to M7, since the first pass's congestion report showed no overflow on any layer at 18% usage, and no
+antenna repair ran, since the kit has no antenna rules. Detailed routing converged to no marker.
 
 ``signoff run signoff/icd_engine.toml -D variant=base`` (24 minutes) passed every check but two:
 
