@@ -59,8 +59,8 @@ picture.
     make signoff       # the views, the whole sign-off run and the project's own scripts, with their verdicts
     make scan-shift xprop vt-report test-scan   # the own scripts alone
 
-`make test` is what CI runs (`.ci/run`). In a clean clone with 8 threads it took 21 minutes while a detailed
-route ran beside it, most of them in synthesis, placement and the mutants. A stage of the flow runs again only
+`make test` is what CI runs (`.ci/run`). In a clean clone with 8 threads and an empty HOME it took 18 minutes,
+most of them in synthesis, placement and the mutants. A stage of the flow runs again only
 when the content of its sources changes. `build/` is a scratch folder and is not kept in the repository; the
 whole flow to GDS took 78 minutes on 8 threads and the ECO stages about 50 more.
 
