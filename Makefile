@@ -7,16 +7,30 @@ NUM_CORES ?= 8
 # because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+# After the tree, hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
+# pattern bars with the weak gates. On the placement of run pass2 the tree's repair then needed 2,513 HB4xp67
+# where it took 4,609 BUFx2 at the same margin (runs/hold-correlation.rst). The tree's own hook frees them after
+# the tree is built (flow/cts.tcl).
+WEAK_GATES = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 AOI22xp33 AOI22xp5 \
+  AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 AOI332xp33 AOI333xp33 AOI33xp33 HAxp5 \
+  INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 \
+  NOR3xp33 NOR4xp25 NOR4xp75 NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 \
+  OAI22xp33 OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
+  OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+DONT_USE_REPAIR = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(WEAK_GATES)) SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS_COMMON = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+  FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(BUILD) NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_COMMON) DONT_USE_CELLS="$(DONT_USE)"
+ORFS_REPAIR = $(ORFS_COMMON) DONT_USE_CELLS="$(DONT_USE_REPAIR)"
 RESULTS = $(BUILD)/results/asap7/icd_engine/base
 FIXED = $(BUILD)/results/asap7/icd_engine/fix
 LEAKAGE = $(BUILD)/results/asap7/icd_engine/leakage
-FINAL = $(BUILD)/results/asap7/icd_engine/rail
+FINAL = $(LEAKAGE)
 VIEWS = $(BUILD)/views
 STAMPS = $(BUILD)/stamps
 
-RTL = design.json $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SOURCES = $(RTL) flow/config.mk constraints/func.sdc
 FLOORPLAN_SOURCES = flow/config.mk flow/outline.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl \
   flow/floorplan.py flow/pins.py constraints/func.sdc
@@ -26,10 +40,9 @@ ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
 FINISH_SOURCES = flow/config.mk flow/final_report.tcl
 FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl
 LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl
-RAIL_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/rail_fix.tcl
 
-.PHONY: synth floorplan place cts route finish fix leakage rail picture gds views lef lib netlist spef sdc signoff early \
-  check-floorplan test-floorplan scan-shift test-scan xprop vt-report clean-flow test test-model test-unit test-bench FORCE
+.PHONY: synth floorplan place cts route finish fix leakage outline picture gds views lef lib netlist spef sdc signoff early \
+  check-floorplan test-floorplan scan-shift test-scan xprop vt-report hold-census clean-flow test test-model test-unit test-bench FORCE
 
 # stage stamps
 # A stage runs again when the content of its sources or its command changes, not their dates, so that a fresh
@@ -37,7 +50,7 @@ RAIL_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/rail
 define stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS)'; sha256sum $(2); } | sha256sum > $$@.new
+	@{ echo '$(ORFS) $(ORFS_REPAIR)'; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call stamp,synth,$(SYNTH_SOURCES)))
@@ -48,7 +61,6 @@ $(eval $(call stamp,route,$(ROUTE_SOURCES)))
 $(eval $(call stamp,finish,$(FINISH_SOURCES)))
 $(eval $(call stamp,fix,$(FIX_SOURCES)))
 $(eval $(call stamp,leakage,$(LEAKAGE_SOURCES)))
-$(eval $(call stamp,rail,$(RAIL_SOURCES)))
 
 # flow stages
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -64,7 +76,7 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 	$(ORFS) do-cts
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
-	$(ORFS) do-route
+	$(ORFS_REPAIR) do-route
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
@@ -72,13 +84,14 @@ $(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 # timing fix
 # the last setup, hold and slew misses of the extracted layout are repaired on the routed database, and only the
 # nets of new and resized cells are routed again
-ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=10
+# the ECO stages time the extracted layout as sign-off does, so hold keeps 2 ps over the 6 ps asked of the block
+ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8
 
 $(FIXED)/6_final.odb: $(STAMPS)/fix.sha $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/logs/asap7/icd_engine/fix $(BUILD)/reports/asap7/icd_engine/fix
-	$(ORFS) FLOW_VARIANT=fix ECO_SOURCE=$(abspath $(RESULTS)) $(ECO_MARGINS) RUN_SCRIPT=eco/timing_fix.tcl \
+	$(ORFS_REPAIR) FLOW_VARIANT=fix ECO_SOURCE=$(abspath $(RESULTS)) $(ECO_MARGINS) RUN_SCRIPT=eco/timing_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_0_timing_fix run
-	$(ORFS) FLOW_VARIANT=fix do-6_report
+	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
 	cp $(FIXED)/6_1_fill.sdc $(FIXED)/6_final.sdc
 
 # leakage recovery
@@ -89,16 +102,8 @@ $(LEAKAGE)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
 	$(ORFS) FLOW_VARIANT=leakage BASE_ODB=$(abspath $(FIXED))/6_final.odb BASE_SDC=$(abspath $(FIXED))/6_final.sdc \
 	  BASE_SPEF=$(abspath $(FIXED))/6_final.spef RUN_SCRIPT=eco/leakage_recovery.tcl \
 	  RUN_LOG_NAME_STEM=6_0_leakage_recovery run
-	$(ORFS) FLOW_VARIANT=leakage do-6_report
+	$(ORFS) FLOW_VARIANT=leakage do-6_report do-gds
 	cp $(LEAKAGE)/6_1_fill.sdc $(LEAKAGE)/6_final.sdc
-
-# rail fix
-# cells whose supply rail runs along a macro halo without reaching a strap move two rows away from it
-$(FINAL)/6_final.odb: $(STAMPS)/rail.sha $(LEAKAGE)/6_final.odb
-	mkdir -p $(BUILD)/logs/asap7/icd_engine/rail $(BUILD)/reports/asap7/icd_engine/rail
-	$(ORFS) FLOW_VARIANT=rail ECO_SOURCE=$(abspath $(LEAKAGE)) RUN_SCRIPT=eco/rail_fix.tcl RUN_LOG_NAME_STEM=6_0_rail_fix run
-	$(ORFS) FLOW_VARIANT=rail do-6_report do-gds
-	cp $(FINAL)/6_1_fill.sdc $(FINAL)/6_final.sdc
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -108,21 +113,31 @@ route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.odb
 fix: $(FIXED)/6_final.odb
 leakage: $(LEAKAGE)/6_final.odb
-rail: $(FINAL)/6_final.odb
+
+# outline
+# the configuration fixes the outline that flow/floorplan.py derives from the frozen synthesis; this prints the
+# derivation again and fails where it no longer gives the configured outline
+DIE_AREA_SET := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+CORE_AREA_SET := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
+outline: synth
+	openroad -no_splash -exit -python flow/floorplan.py outline $(RESULTS)/1_synth.odb $(BUILD)/outline.tcl
+	grep -qxF 'set ::env(DIE_AREA) {$(DIE_AREA_SET)}' $(BUILD)/outline.tcl || { echo "outline: the derived die differs"; exit 1; }
+	grep -qxF 'set ::env(CORE_AREA) {$(CORE_AREA_SET)}' $(BUILD)/outline.tcl || { echo "outline: the derived core differs"; exit 1; }
+	@echo "outline: the frozen synthesis gives the configured die ($(DIE_AREA_SET)) and core ($(CORE_AREA_SET))"
 
 # hand-off views, from the final database
 VIEWS_RUN = FLOW_HOME=$(FLOW_HOME) DATABASE=$(FINAL)/6_final.odb VIEWS_DIR=$(VIEWS) SPEF=$(VIEWS)/icd_engine.spef \
   openroad -no_splash -threads 2 -exit
 
-gds: rail
+gds: leakage
 	mkdir -p $(VIEWS)
 	cp $(FINAL)/6_final.gds $(VIEWS)/icd_engine.gds
 
-lef: rail
+lef: leakage
 	mkdir -p $(VIEWS)
 	$(VIEWS_RUN) flow/views/abstract.tcl
 
-spef: rail
+spef: leakage
 	mkdir -p $(VIEWS)
 	$(VIEWS_RUN) flow/views/parasitics.tcl
 
@@ -130,7 +145,7 @@ spef: rail
 lib: spef
 	for corner in ss tt ff; do CORNER=$$corner $(VIEWS_RUN) flow/views/timing.tcl || exit 1; done
 
-netlist: rail
+netlist: leakage
 	mkdir -p $(VIEWS)
 	cp $(FINAL)/6_final.v $(VIEWS)/icd_engine.v
 
@@ -144,7 +159,7 @@ views: gds lef lib netlist spef sdc
 	done
 
 # layout picture
-picture: rail
+picture: leakage
 	openroad -no_splash -exit -python scripts/layout_dump.py $(FINAL)/6_final.odb $(BUILD)/layout.json
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout.json runs/final.png
 
@@ -160,15 +175,23 @@ test-floorplan: place
 	tests/floorplan/run.sh $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb $(BUILD)/floorplan-tests
 
 # sign-off
-# the command judges the final database; the project's own scripts cover what it does not
+# the command judges the frozen design (after the timing fix) and the leakage recovery ECO, each in its own
+# folder, and the project's own scripts cover what it does not; every verdict is printed before make fails
 signoff: views
-	signoff run signoff/icd_engine.toml --out build/signoff/icd_engine; echo "signoff exit $$?" > $(BUILD)/verdicts.txt
-	$(MAKE) --no-print-directory scan-shift xprop vt-report check-floorplan -k; echo "own scripts exit $$?" >> $(BUILD)/verdicts.txt
+	rm -f $(BUILD)/verdicts.txt
+	for name in icd_engine icd_engine_leakage; do \
+	  { signoff run signoff/$$name.toml --out build/signoff/$$name > $(BUILD)/signoff-$$name.log 2>&1; \
+	    echo "signoff $$name exit $$?" >> $(BUILD)/verdicts.txt; } & \
+	done; wait
+	tail -n 3 $(BUILD)/signoff-icd_engine.log $(BUILD)/signoff-icd_engine_leakage.log
+	for script in scan-shift xprop vt-report check-floorplan outline; do \
+	  $(MAKE) --no-print-directory $$script; echo "$$script exit $$?" >> $(BUILD)/verdicts.txt; \
+	done
 	cat $(BUILD)/verdicts.txt
-	! grep -v "exit 0" $(BUILD)/verdicts.txt
+	! grep -v " exit 0$$" $(BUILD)/verdicts.txt
 
 # own scripts
-scan-shift: rail
+scan-shift: leakage
 	python3 scripts/scan_shift.py $(FINAL)/6_final.odb --work $(BUILD)/scan-shift
 
 test-scan: place
@@ -177,9 +200,15 @@ test-scan: place
 xprop: synth
 	tests/xprop/run.sh --netlist $(RESULTS)/1_2_yosys.v build/xprop
 
-vt-report: rail
+vt-report: leakage
 	openroad -no_splash -exit -threads 2 -python scripts/vt_report.py $(FINAL)/6_final.odb $(BUILD)/reports/vt_report.tsv \
 	  --sdc $(FINAL)/6_final.sdc
+
+# hold buffers by the endpoint that they serve, on the flow's result and on the final database
+hold-census: leakage
+	for database in $(RESULTS)/6_final.odb $(FINAL)/6_final.odb; do \
+	  openroad -no_splash -exit -python scripts/hold_census.py $$database || exit 1; \
+	done
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -12,9 +12,9 @@ subtract the step's projection from the errors in the band. At the end the band 
 the engine.
 
 The accelerator holds 32 engines. The engine is hardened as one flat ASAP7 block named ``icd_engine`` at 1.0 GHz,
-with about 50,000 placed cells (an estimate) and ten SRAM macros. Ports, stream formats and registers are
-specified in the Simpsonite-ICD Engine Interface. Figures in this document are planned or estimated. Measured
-figures are kept in the run records and the README.
+with 81,901 placed cells (measured in run pass2, taps excluded) and ten SRAM macros. Ports, stream formats and
+registers are specified in the Simpsonite-ICD Engine Interface. Other figures in this document are planned or
+estimated. Measured figures are kept in the run records and the README.
 
 Targets
 -------
@@ -412,10 +412,12 @@ estimate is 28% under the bound of 40,000, which leaves room for stalls on the c
 move during load and unload and add no time. The reference model gives the exact count for each test case, and the
 sustained workload run measures it.
 
-The engine is built with four lanes. With two lanes each lane serves two channel classes
-and the frame grows to four cycles, which gives 65 sweeps of 516 cycles and about 37,000 to 38,000 cycles per
-super-voxel, only 5 to 7% under the bound. Eight lanes would fit the accepted range, but the banks bound the frame
-at two reads and one write, so eight lanes add area and no rate.
+The engine is built with four lanes. With two lanes each lane serves two channel classes and the frame grows to
+four cycles, which gives 65 sweeps of 516 cycles and about 37,300 cycles per super-voxel. The bound scales with
+the lane count and is 80,000 cycles at two lanes, so two lanes would meet it. They are not used because they
+would save about 15% of the core area and cost 22% of the rate, since the macros and the bank row keep much of
+the outline. Eight lanes would fit the accepted range, but the banks bound the frame at two reads and one write,
+so eight lanes add area and no rate.
 
 Units
 -----

@@ -27,6 +27,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
+# the outline is fixed at RTL freeze: flow/floorplan.py's outline step gives it from the frozen synthesis (scan
+# flops and the ten macros at 53% of the core, about 2:1), and `make outline` prints that derivation again
+export DIE_AREA = 0 0 276.48 142.56
+export CORE_AREA = 4.32 4.32 272.16 138.24
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl
@@ -57,7 +61,8 @@ export CLOCK_TREE_SDC := $(SDC_FILE)
 # margins over the flow's estimates, since the first routed run, once extracted, missed setup by 14 ps, hold at
 # the SRAM inputs by 5 ps and the slew limit by 23% where the global route's estimate had met them
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
+export SRAM_HOLD_MARGIN = 14
 export SLEW_MARGIN = 30
 export CAP_MARGIN = 20
 

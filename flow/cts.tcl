@@ -87,7 +87,21 @@ estimate_parasitics -placement
 read_sdc $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
+# hold margin at the SRAM inputs
+# from the placement's estimate to the routed extraction, hold slack at the SRAM inputs moved by up to -24 ps
+# (1st percentile -20 ps), against -4.7 ps at the 1st percentile of flop inputs (runs/hold-correlation.rst), so
+# their clock pins carry extra hold uncertainty until global routing's repair is done (flow/global_route.tcl
+# takes it off again). The constraints that sign-off and the ECO stages read have none of it.
+set ::sram_hold_pins [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*"] -filter "lib_pin_name==clk"]
+if {[llength $::sram_hold_pins] != 10} {
+  error "expected the clock pins of ten SRAMs, found [llength $::sram_hold_pins]"
+}
+set_clock_uncertainty -hold [expr {8 + $::env(SRAM_HOLD_MARGIN)}] $::sram_hold_pins
+
 # timing repair
+# the kit's delay cells serve hold repair only, since the tree builder took them for its balancing buffers and
+# raised core_clk's insertion at SS from 319 to 373 ps
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement
 global_connect

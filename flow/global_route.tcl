@@ -1,3 +1,10 @@
+# the SRAM clock pins' extra hold uncertainty (flow/cts.tcl) served the repairs up to here
+set sram_hold_pins [get_pins -of_objects [get_cells -filter "ref_name=~fakeram*"] -filter "lib_pin_name==clk"]
+if {[llength $sram_hold_pins] != 10} {
+  error "expected the clock pins of ten SRAMs, found [llength $sram_hold_pins]"
+}
+unset_clock_uncertainty -hold $sram_hold_pins
+
 # results at global route
 source /opt/signoff/sdc.tcl
 foreach corner {slow fast} {

@@ -23,8 +23,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMs
-# M5 straps at half the core pitch cross their M4 supply pins and meet the core grid's M6
-set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+# M5 straps at half the core pitch cross their M4 supply pins and meet the core grid's M6.
+# The core straps stop 1 um from a macro, half the rows' halo, so that they run past the last rail of the rows
+# beside it: at the rows' 2 um halo they ended on that rail's edge, dropped its vias, and left the VSS rail under
+# the column buffers (75 um) and the VDD rail below the banks with no strap.
+set halo_x [expr {$::env(MACRO_ROWS_HALO_X) / 2}]
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]
+set halo [list $halo_x $halo_y $halo_x $halo_y]
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -voltage_domains CORE -halo $halo
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.35
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -126,7 +126,9 @@ holds its summary lines, and ``runs/signoff-pass1.txt`` those of the first pass.
      - 1.51 mW
      - 1.33 mW
 
-The Vt swaps cost 5.6 ps of setup and 4.9 ps of hold at FF against the base, which the leakage stage's own
-timing (+16.5 and +11.5 ps) did not show; its margins were judged on the flow's extraction. On the same
+The final database lost 5.6 ps of setup and 4.9 ps of hold at FF against the base. This record first put the
+loss on the Vt swaps. A later comparison on the same databases (``runs/hold-correlation.rst``) found that the
+leakage stage's own figures (+16.5 and +11.5 ps) equal sign-off's loading, and that the rail fix, which moved
+two cells of the core_clk tree, took hold from +11.5 to +3.4 ps. On the same
 database the scan shift simulation passed 8 of 8 chains, and ``scripts/vt_report.py`` wrote
 ``runs/vt-final.tsv`` (its output, committed as generated).

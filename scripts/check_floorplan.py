@@ -6,6 +6,8 @@ import tomllib
 
 import odb
 
+from clock_trace import clock_of
+
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
 ASPECT = (1.8, 2.2)
@@ -19,6 +21,7 @@ SCAN_ENABLE = "scan_en"
 BUFFERS = ("BUF", "HB")
 INVERTERS = ("INV",)
 PLAIN_FLOPS = ("DFF",)
+RAIL_REACH = 8.0
 
 results = []
 
@@ -250,25 +253,6 @@ def trace_scan(net, latches):
     return found
 
 
-def clock_of(inst):
-    net = inst.findITerm("CLK").getNet()
-    while net is not None:
-        for bterm in net.getBTerms():
-            return bterm.getName()
-        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
-        if driver is None:
-            return None
-        source = driver.getInst()
-        master = source.getMaster().getName()
-        if master.startswith("ICG"):
-            net = source.findITerm("CLK").getNet()
-        elif master.startswith(("BUF", "CLKBUF", "HB")):
-            net = source.findITerm("A").getNet()
-        else:
-            return None
-    return None
-
-
 def data_source(iterm):
     net = iterm.getNet()
     while net is not None:
@@ -494,6 +478,39 @@ def check_supplies(block):
            "every supply pin on its net, every macro supply pin strapped from M5")
 
 
+def check_rails(block):
+    # every followpin rail must meet a strap, and no point of it may lie further than RAIL_REACH from a via stack
+    faults = []
+    count = 0
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        rails = []
+        vias = {}
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    if via_bottom(box) == "M2":
+                        vias.setdefault((box.yMin() + box.yMax()) // 2, []).append((box.xMin() + box.xMax()) // 2)
+                elif box.getTechLayer().getName() == "M2" and box.getDX() > box.getDY():
+                    rails.append(box)
+        for rail in rails:
+            count += 1
+            middle = (rail.yMin() + rail.yMax()) // 2
+            xs = sorted(x for x in vias.get(middle, []) if rail.xMin() <= x <= rail.xMax())
+            if not xs:
+                faults.append(f"{net.getName()} rail at y {um(block, middle):.2f} from x {um(block, rail.xMin()):.2f} "
+                              f"to {um(block, rail.xMax()):.2f} meets no strap")
+                continue
+            reach = max([xs[0] - rail.xMin(), rail.xMax() - xs[-1]] + [(b - a) / 2 for a, b in zip(xs, xs[1:])])
+            if um(block, reach) > RAIL_REACH:
+                faults.append(f"{net.getName()} rail at y {um(block, middle):.2f} is {um(block, reach):.1f} um from "
+                              "its nearest strap")
+    report("rails", count > 0 and not faults, "; ".join(faults[:4]) or
+           (f"each of {count} followpin rails meets a strap within {RAIL_REACH:g} um of every point" if count
+            else "no followpin rail found"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
@@ -515,6 +532,7 @@ def main():
     check_chains(block)
     check_layers(db, block, config, limits)
     check_supplies(block)
+    check_rails(block)
 
     failed = results.count(False)
     print(f"{results.count(True)} passed, {failed} failed")

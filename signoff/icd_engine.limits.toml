@@ -100,3 +100,8 @@ max = 40000
 [[goal]]
 figure = "bench_max_update_latency"
 max = 40
+
+# outline at RTL freeze: the frozen synthesis with its scan flops and the ten macros at 53% of the core, about 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 39416

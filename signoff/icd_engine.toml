@@ -5,8 +5,8 @@ related_clocks = [["core_clk", "axi_clk"]]
 patience = 4
 
 [vars]
-# the variants before the ECOs are judged with -D variant=base, fix or leakage
-variant = "rail"
+# the frozen design is the routed database after the timing fix; -D variant=base judges the flow's own result
+variant = "fix"
 
 [files]
 synth = "build/icd_engine/results/asap7/icd_engine/base/1_2_yosys.v"

@@ -1,0 +1,200 @@
+Hold correlation
+================
+
+Run pass2 was signed off with hold at +3.4 ps at FF, after a tree repair at a 20 ps margin that inserted 8,080
+hold buffers. This record compares the flow's hold figures with sign-off's on the databases of pass2, finds where
+the slack went, and derives the margins of the clean run from the comparison. Every figure below was read from
+the pass2 databases under the build folder, in OpenROAD sessions started by ``make run`` of the flow with the
+project's configuration.
+
+Flow against sign-off
+---------------------
+
+The ECO stages load the routed database with both corners, the platform's libraries and the flow's own
+extraction read once for each corner (``eco/load_routed.tcl``). On the final database of pass2 that loading gave
+exactly sign-off's hold at FF, and so did every other combination tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corners loaded
+     - parasitics
+     - worst hold at FF (ps)
+   * - slow and fast
+     - flow's extraction
+     - +3.42
+   * - fast only
+     - flow's extraction
+     - +3.42
+   * - fast only
+     - sign-off's extraction
+     - +3.42
+   * - slow and fast
+     - sign-off's extraction
+     - +3.42
+   * - sign-off, func and shift
+     - sign-off's extraction
+     - +3.418
+
+The flow's setup at SS read +7.6 ps in the same sessions against sign-off's +13.6 ps. The difference is the
+scan enable, which the flow's constraints leave free in the functional mode so that shift paths get hold repair,
+and which sign-off holds at 0 there. The flow is the more pessimistic of the two.
+
+The stock final report (``6_report``) reads the extraction once for both corners and gave +5.9 ps at FF on the
+base of pass2, where the ECO loading and sign-off gave +8.3 ps. The ECO stages therefore judge the layout as
+sign-off does, and the stock report does not.
+
+Where the slack went
+--------------------
+
+Worst hold at FF at each step of pass2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - parasitics
+     - worst hold at FF (ps)
+   * - tree, after its repair at 20 ps
+     - placement estimate
+     - +19.7
+   * - global route, after its repair at 15 ps
+     - global route estimate
+     - +15.4
+   * - base, routed
+     - extraction
+     - +8.3
+   * - timing fix, 10 ps margin
+     - extraction
+     - +9.8
+   * - leakage recovery
+     - extraction
+     - +11.5
+   * - rail fix
+     - extraction
+     - +3.4
+
+The loss of 8.1 ps came from the rail fix, which moved 33 cells two rows off the unfed rails, among them
+``clkbuf_5_31_0_core_clk_regs`` and ``clkload8`` of the core_clk tree. The worst endpoint of the final database,
+``u_sweep_sequencer.replay_records[15]$_DFFE_PP_/SI``, had +17.3 ps after the leakage recovery and +3.4 ps after
+the rail fix. The second-pass record had put that loss on the Vt swaps, which in fact raised hold by 1.7 ps.
+
+Estimate against extraction
+---------------------------
+
+Every endpoint's hold slack at FF was read after the tree's repair (placement estimate, 14,976 endpoints under
+60 ps) and on the routed base (extraction, 15,140 endpoints), and the two compared where both exist (14,914).
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - count
+     - 1st percentile (ps)
+     - 5th percentile (ps)
+     - median (ps)
+     - worst (ps)
+   * - scan inputs (SI)
+     - 7,619
+     - -4.7
+     - -2.1
+     - 0.0
+     - not listed
+   * - other flop inputs
+     - 6,244
+     - -4.4
+     - -1.6
+     - +0.1
+     - not listed
+   * - SRAM inputs
+     - 1,051
+     - -19.8
+     - -9.1
+     - +2.2
+     - -23.7
+
+The flop inputs move by less than 5 ps in 99 cases out of 100, but the SRAM inputs scatter by -24 to +34 ps.
+Their pins sit on the macros' west edges on M4, and the routed clock and data wires to them differ most from
+the placement's estimate.
+
+Hold buffers
+------------
+
+``scripts/hold_census.py`` counts the hold buffers of a database by the endpoint that each one delays. On the
+base of pass2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - buffers
+   * - scan inputs
+     - 5,027
+   * - SRAM address, data and write enable
+     - 404
+   * - paths between core_clk and axi_clk
+     - 0
+   * - launched at an input port
+     - 816
+   * - other
+     - 1,144
+   * - more than one class
+     - 703
+   * - total, all BUFx2_ASAP7_75t_R
+     - 8,094 (8.4% of the cells)
+
+Two thirds of them delay a scan input, where the 20 ps margin asked for two buffers on most hops between
+neighbouring flops.
+
+Margins for the clean run
+-------------------------
+
+Hold at FF must be at least +6 ps at sign-off, since flat timing at the accelerator's top reads hold inside a
+block 4 to 6 ps worse than the block alone.
+
+* Tree and global route (``HOLD_SLACK_MARGIN``): 12 ps, the 6 ps aim plus the 4.7 ps by which one flop input
+  in a hundred lost slack from the estimate to the extraction, rounded up.
+* SRAM inputs: 14 ps more (``SRAM_HOLD_MARGIN``), set as hold uncertainty on the ten SRAM clock pins from the
+  tree's repair to the end of global routing's repair (``flow/cts.tcl``, ``flow/global_route.tcl``), which
+  covers the 1st percentile of their shift (-19.8 ps) on top of the 6 ps aim. The constraints that the ECO stages
+  and sign-off read carry none of it.
+* Timing fix (``ECO_HOLD_MARGIN``): 8 ps. Its timing equals sign-off's, and its own routing of the changed nets
+  cost pass2 less than 0.2 ps against its margin.
+* Leakage recovery: unchanged. Its swaps may not take hold below the frozen design's worst slack or 10 ps,
+  whichever is lower.
+
+The tree's repair was run again on the placement of pass2 to see the count at the new margins (tree step only,
+same inputs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - margin
+     - hold cells allowed
+     - hold buffers
+     - worst hold at FF, estimate (ps)
+     - worst setup at SS, estimate (ps)
+   * - pass2
+     - 20 ps
+     - BUFx2
+     - 8,080
+     - +19.7
+     - +20.7
+   * - ctsA
+     - 12 ps, SRAM 26 ps
+     - BUFx2
+     - 4,609
+     - +10.6
+     - +20.7
+   * - ctsB
+     - 12 ps, SRAM 26 ps
+     - BUFx2 and HB1xp67 to HB4xp67
+     - 2,513 (all but two HB4xp67)
+     - +11.7
+     - +23.8
+
+The platform's pattern ``*xp*`` bars the kit's delay cells together with its weak gates. The Makefile now lists
+the weak gates by name for the stages from the tree on, so that hold repair there can take the delay cells,
+while synthesis and placement keep the platform's list. ctsB's census: 1,168 scan, 246 SRAM, 346 port,
+683 other, 70 mixed.

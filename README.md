@@ -54,10 +54,12 @@ picture.
     make test          # model tests, unit benches, signoff lock/design/bench/coverage/mutants, flow to
                        # placement, signoff --early on the placed database, floorplan check and its bad inputs
     make place         # synthesis, floorplan and placement into build/icd_engine
-    make rail          # the whole flow to the final database: routing, timing fix, leakage recovery, rail fix
+    make fix           # the whole flow to the frozen design: routing and the timing fix ECO
+    make leakage       # the leakage recovery ECO on the frozen design, which gives the final database
     make views         # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC into build/icd_engine/views
-    make signoff       # the views, the whole sign-off run and the project's own scripts, with their verdicts
-    make scan-shift xprop vt-report test-scan   # the own scripts alone
+    make signoff       # the views, both sign-off configurations and the project's own scripts, with their verdicts
+    make scan-shift xprop vt-report outline test-scan   # the own scripts alone
+    make hold-census   # hold buffers by the endpoint that they serve
 
 `make test` is what CI runs (`.ci/run`). In a clean clone with 8 threads and an empty HOME it took 18 minutes,
 most of them in synthesis, placement and the mutants. A stage of the flow runs again only
@@ -74,7 +76,7 @@ whole flow to GDS took 78 minutes on 8 threads and the ECO stages about 50 more.
 | `tests/` | generated test cases, unit benches, four-state simulation, bad inputs of the floorplan and scan checks |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | flow settings and stage hooks, floorplan and pin scripts, hand-off view scripts |
-| `eco/` | timing fix, leakage recovery and rail fix on the routed database |
+| `eco/` | timing fix and leakage recovery on the routed database |
 | `scripts/` | floorplan and chain check, scan shift simulation, Vt report, layout picture |
 | `signoff/` | sign-off configuration, with the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review, verification |
