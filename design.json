@@ -66,6 +66,7 @@
       "+test=cases +case=small",
       "+test=cases +case=r1_bases",
       "+test=cases +case=r4_saturation",
+      "+test=cases +case=r4_positive",
       "+test=cases +case=r5_curvature,r7_prior,r13_ties",
       "+test=gaps +case=resets",
       "+test=registers +case=small",

@@ -34,6 +34,11 @@ Testbench runs
        coefficients in every beat.
    * - test=cases case=r4_saturation
      - Finding R4, with STATUS.SAT read back and cleared.
+   * - test=cases case=r4_positive
+     - Finding R4 with positive totals. At 256 views with errors from 30,000 to 32,767, voxels 0 to 39 saturate
+       high and the later ones do not. Two super-voxels of 32 views then differ in one halo word, which moves
+       the total of voxel 0 from 2^39 − 1 to 2^39 at beta = 1. Their outputs are equal, and only the second
+       sets STATUS.SAT.
    * - test=cases case=r5_curvature,r7_prior,r13_ties
      - Findings R5, R7 and R13, and a quotient beyond 16 bits from a dividend under 2^32.
    * - test=gaps case=resets
@@ -86,18 +91,34 @@ quotient whose first remainder wraps to zero, which the mutant turns into 50,062
 Coverage
 --------
 
-All runs together cover 99.46% of the RTL's lines and 99.35% of its branches (sign-off coverage check on the
-RTL of commit 0530e5f). Two branches are not reached. The positive saturation of the gradient in
-lane_reduction needs a super-voxel whose errors are all near +32767, which no case has yet. The saturation
-of the curvature cannot occur, since the largest curvature with the largest prior, 273,538,083,840, lies below
-2^39. Coverage is not part of CI yet.
+All runs together cover 99.73% of the RTL's lines and 99.68% of its branches, which is 738 of 740 lines and
+309 of 310 branches (sign-off coverage check on the RTL of commit 0530e5f with the r4_positive case). The one
+branch not reached is the saturation of the curvature in lane_reduction. It cannot occur, since the largest
+curvature with the largest prior, 273,538,083,840, lies below 2^39. CI runs the coverage check on every landing.
+
+The positive saturation of the gradient is reached by legal inputs. One element adds at most 255 · 1023 · 32,767
+= 8,547,763,455 to G, and the prior moves the total by at most 65,535 · 262,140 = 17,179,344,900 either way. A
+total above 2^39 − 1 = 549,755,813,887 therefore needs at least 63 such elements with the largest positive prior
+and 67 with the largest negative one. N = 16 reaches it only with a large positive prior, and N = 20 with any
+prior. At N = 256 with full weights and coefficients on all 1,024 elements and beta = 0, a mean error above 2,058
+LSB (+8.04) is enough. The other cases miss it because their errors are centred on zero or negative. The coverage
+check on the same RTL without the r4_positive case left this branch and the curvature's unreached (99.46% of
+lines and 99.35% of branches).
+
+The r4_positive run was seen to fail on three altered copies of lane_reduction, built outside the repository with
+the same bench. With the positive saturation removed it reports 1,184 errors, from the first voxel and band beats
+of super-voxel 0 on. With the comparison made inclusive, STATUS.SAT is set after the super-voxel whose largest
+total is 2^39 − 1. With the positive term left out of the saturation event, STATUS.SAT stays clear after
+super-voxels 0 and 2. The r4_saturation run passes on all three.
 
 Gate level and layout
 ---------------------
 
 The sign-off run of the first full pass (``runs/first-pass.rst``) ran every bench run on the synthesised and
 the final netlists from three random starts and from all ones, and proved the final netlist equal to the
-synthesised one and to the RTL with scan_en held at 0. Three scripts of the project cover what the sign-off
+synthesised one and to the RTL with scan_en held at 0. The r4_positive run, added after that pass, passes
+on the synthesised netlist and on the netlist of run pass2's timing fix database from the same four starts
+(sign-off gate-level check alone, all twelve runs passed). Three scripts of the project cover what the sign-off
 tool does not.
 
 .. list-table::

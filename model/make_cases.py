@@ -191,6 +191,49 @@ def make_r4_saturation():
                        coef_beats(columns)) for elements in (split, negative)]
 
 
+TOTAL_MAX = (1 << (model.TOTAL_BITS - 1)) - 1
+
+
+def make_r4_positive():
+    rng = random.Random(1010)
+
+    # errors near the top of the range
+    views = 256
+    elements = [[element(rng.randint(30000, 32767), rng.randrange(200, 256), rng.getrandbits(8))
+                 for _ in range(model.CHANNELS)] for _ in range(views)]
+    columns = [[record(rng.randrange(16), [rng.randrange(700, 1024) for _ in range(4)], rng.getrandbits(20))
+                for _ in range(views)] for _ in range(model.VOXELS)]
+    high = SuperVoxel(quads_of(views), 1500, band_beats(elements, views), vox_beats(random_store(rng, 1000, 50000)),
+                      coef_beats(columns))
+
+    # boundary pair, voxel 0 at G + Pg = 2^39 - 1
+    views = 32
+    elements = random_elements(rng, views, 8000, zero_weights=0.05)
+    columns = random_columns(rng, views)
+    store = random_store(rng, 1000, 60000)
+    store[model.store_index(0)] = 20000
+    _, prior_gradient, _ = model.prior_terms(store, 0, 1)
+    remainder = TOTAL_MAX - prior_gradient
+    slots = [(view, channel) for view in range(views) for channel in range(4)]
+    coefficients = [[0] * 4 for _ in range(views)]
+
+    # full elements first, the remainder in smaller units on channels 0 to 3
+    for weight, a in ((255, 1023), (255, 1), (1, 1)):
+        while remainder >= weight * a:
+            view, channel = slots.pop(0)
+            error = min(model.ERROR_MAX, remainder // (weight * a))
+            elements[view][channel] = element(error, weight, rng.getrandbits(8))
+            coefficients[view][channel] = a
+            remainder -= weight * a * error
+    columns[0] = [record(0, coefficients[view]) for view in range(views)]
+    below = SuperVoxel(quads_of(views), 1, band_beats(elements, views), vox_beats(store), coef_beats(columns))
+
+    # the halo word north of voxel 0 is its neighbour alone, so one more unit there moves only that total
+    store[1] += 1
+    above = SuperVoxel(quads_of(views), 1, band_beats(elements, views), vox_beats(store), coef_beats(columns))
+    return [high, below, above]
+
+
 def make_r5_curvature():
     rng = random.Random(1006)
     views = 16
@@ -331,6 +374,17 @@ def check_r4_saturation(super_voxels, results):
         assert (two_lanes.band_out, two_lanes.vox_out) == (result.band_out, result.vox_out)
 
 
+def check_r4_positive(super_voxels, results):
+    totals = [[trace.G + trace.Pg for trace in result.voxels] for result in results]
+    assert sum(1 for total in totals[0] if total > TOTAL_MAX) >= 32
+    assert sum(1 for total in totals[0] if total <= TOTAL_MAX) >= 16
+    assert min(min(row) for row in totals) >= -(1 << (model.TOTAL_BITS - 1))
+    assert [result.saturated for result in results] == [True, False, True]
+    assert totals[1][0] == TOTAL_MAX and totals[2][0] == TOTAL_MAX + 1
+    assert max(totals[1][1:] + totals[2][1:]) < TOTAL_MAX
+    assert (results[1].band_out, results[1].vox_out) == (results[2].band_out, results[2].vox_out)
+
+
 def check_r5_curvature(super_voxels, results):
     traces = results[0].voxels
     assert sum(1 for trace in traces if trace.H40 == 0) >= 24
@@ -360,6 +414,7 @@ CASES = {
     "small": (make_small, None),
     "r1_bases": (make_r1_bases, check_r1_bases),
     "r4_saturation": (make_r4_saturation, check_r4_saturation),
+    "r4_positive": (make_r4_positive, check_r4_positive),
     "r5_curvature": (make_r5_curvature, check_r5_curvature),
     "r7_prior": (make_r7_prior, check_r7_prior),
     "r13_ties": (make_r13_ties, check_r13_ties),
