@@ -41,7 +41,7 @@ FINISH_SOURCES = flow/config.mk flow/final_report.tcl
 FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl
 LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl
 
-.PHONY: synth floorplan place cts route finish fix leakage outline picture gds views lef lib netlist spef sdc signoff early \
+.PHONY: synth floorplan place cts route finish fix leakage outline picture gds views insertion lef lib netlist spef sdc signoff early \
   check-floorplan test-floorplan scan-shift test-scan xprop vt-report hold-census clean-flow test test-model test-unit test-bench FORCE
 
 # stage stamps
@@ -152,7 +152,12 @@ netlist: leakage
 sdc: spef
 	for mode in func shift; do MODE=$$mode $(VIEWS_RUN) flow/views/constraints.tcl || exit 1; done
 
-views: gds lef lib netlist spef sdc
+# mean clock insertion at the registers, which the top balances its clock pins to
+insertion: spef
+	for corner in ss ff; do CORNER=$$corner $(VIEWS_RUN) flow/views/insertion.tcl || exit 1; done
+	cat $(VIEWS)/insertion_ss.txt $(VIEWS)/insertion_ff.txt
+
+views: gds lef lib netlist spef sdc insertion
 	FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) openroad -no_splash -threads 2 -exit flow/views/check.tcl
 	for mode in func shift; do \
 	  FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) MODE=$$mode sta -no_splash -exit flow/views/check_constraints.tcl || exit 1; \

@@ -582,9 +582,11 @@ Outline
 The core is a rectangle of about 2:1 at 53% starting utilization. The ten macros take 8,730 um\ :sup:`2`
 (eight banks of 702 um\ :sup:`2` and two column buffers of 1,556 um\ :sup:`2`). With the planned 7,500 um\ :sup:`2`
 of cells (an estimate) the core needs (7,500 + 8,730) / 0.53 = 30,600 um\ :sup:`2`, which is about 250 by
-125 um. The first synthesis's cell area sets the final outline. The macro arrangement below needs a width of
-about 230 um, so it fits at 53% for any cell area above about 5,300 um\ :sup:`2`. Cells then fill about a third of
-the free area, which leaves room for scan flip-flops, the clock tree, hold buffers and timing repair.
+125 um. The macro arrangement below needs a width of about 230 um, so it fits at 53% for any cell area above about
+5,300 um\ :sup:`2`. The outline is fixed at RTL freeze from the frozen synthesis: 10,056 um\ :sup:`2` of cells with
+their scan flip-flops and the macros at 53% give a die of 276.48 by 142.56 um and a core of 267.84 by 133.92 um,
+4.32 um inside the die edge. Cells then fill about a third of the free area, which leaves room for the clock tree,
+hold buffers and timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -713,30 +715,33 @@ The grid is fed at the block's M9 pins, which are the M9 straps. The banks draw 
    * - M5
      - Vertical
      - 0.12
-     - 10.8, and 5.4 over macros
+     - 5.4, and 2.7 over macros
      - Joins the rails, crosses the macros' M4 supply pins
    * - M6
      - Horizontal
      - 0.288
-     - 10.8
+     - 5.4
      - Mesh
    * - M7
      - Vertical
      - 0.544
-     - 21.6
+     - 10.8
      - Mesh
    * - M8
      - Horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - Mesh
    * - M9
      - Vertical
      - 1.6
-     - 21.6
+     - 10.8
      - Mesh and block pins
 
 The macros' supply pins are M4 stripes across the whole macro, so the M5 straps above them reach every macro.
+The core's straps stop 1 um from a macro, inside the rows' 2 um halo, so that they cross the last rail of the
+rows beside it. Straps that stopped at the rows' edge met that rail only at its edge and dropped its vias, which
+left a 75 um rail under the column buffers with no strap.
 Over the banks the M5 pitch is halved because a bank draws about 6 uA/um\ :sup:`2`, twice the average, which keeps
 the current of each M5 strap equal to that over logic. The straps take about 4% of the M5 tracks and 6 to 7% of
 the M6 and M7 tracks. The vias between the M6 and M7 straps and between the M8 and M9 straps are given a cut pitch
@@ -767,7 +772,9 @@ and uses the platform's layer resistances.
      - about 12, or 1.7%
 
 The limit of 3% is 21 mV, so the estimate leaves about 9 mV of margin for the uneven power of the lanes. The
-figure that counts is the sign-off IR analysis at the workload's power.
+estimate was made for the first grid, at twice the pitches above, which dropped 4.3% on VDD and 5.1% on VSS in
+sign-off's analysis at the workload's power (run pass1), so the pitches were halved. The figure that counts is
+sign-off's IR analysis.
 
 Clock structure
 ---------------

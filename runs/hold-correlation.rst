@@ -198,3 +198,14 @@ The platform's pattern ``*xp*`` bars the kit's delay cells together with its wea
 the weak gates by name for the stages from the tree on, so that hold repair there can take the delay cells,
 while synthesis and placement keep the platform's list. ctsB's census: 1,168 scan, 246 SRAM, 346 port,
 683 other, 70 mixed.
+
+In ctsB the tree builder also took the delay cells, for its balancing buffers, and core_clk's mean insertion at
+SS rose from 319 ps to 373 ps. The tree step therefore keeps the platform's list, and its hook frees the delay
+cells for the repair alone (``flow/cts.tcl``); the stages after it, global route and the timing fix, run with
+the weak gates listed by name.
+
+Run dev3 took the committed grid, outline and margins through global routing, from a placement of its own at
+four threads. core_clk's mean insertion came back to 319 ps at SS. The tree's repair inserted 2,646 hold cells
+and global routing's 82 more, 2,728 in all (3.0% of the cells): 1,314 at scan inputs, 277 at SRAM inputs, 350
+after input ports, 705 other and 82 of mixed endpoints, all but eight of them HB4xp67. The flow read +14.8 ps of
+setup at SS and +12.0 ps of hold at FF at global route, with no overflow.

@@ -138,6 +138,36 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - 0 beyond stock
      - 10,938
      - second-pass.rst
+   * - ctsA
+     - 619beaf's settings on pass2's placement
+     - tree, hold margin 12 ps
+     - +20.7 (estimate)
+     - 0
+     - none, +10.6 at FF (estimate)
+     - not run
+     - not run
+     - not read
+     - hold-correlation.rst
+   * - ctsB
+     - as ctsA, delay cells free in the whole tree step
+     - tree, hold margin 12 ps
+     - +23.8 (estimate)
+     - 0
+     - none, +11.7 at FF (estimate)
+     - not run
+     - not run
+     - not read
+     - hold-correlation.rst
+   * - dev3
+     - 619beaf (0530e5f), placement at 4 threads
+     - global route
+     - +14.8 (scan_en free)
+     - 0
+     - none, +12.0 at FF (estimate)
+     - 0
+     - not run
+     - 10,747
+     - hold-correlation.rst
 
 RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
 paragraph declares it.
