@@ -42,7 +42,7 @@ FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timin
 LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl
 
 .PHONY: synth floorplan place cts route finish fix leakage outline picture gds views insertion lef lib netlist spef sdc signoff early \
-  check-floorplan test-floorplan scan-shift test-scan xprop vt-report hold-census clean-flow test test-model test-unit test-bench FORCE
+  check-floorplan test-floorplan scan-shift test-scan xprop vt-report hold-census unit-cells test-unit-cells clean-flow test test-model test-unit test-bench FORCE
 
 # stage stamps
 # A stage runs again when the content of its sources or its command changes, not their dates, so that a fresh
@@ -208,6 +208,15 @@ xprop: synth
 vt-report: leakage
 	openroad -no_splash -exit -threads 2 -python scripts/vt_report.py $(FINAL)/6_final.odb $(BUILD)/reports/vt_report.tsv \
 	  --sdc $(FINAL)/6_final.sdc
+
+# cells by unit, on the frozen synthesis, the placed design and the final database
+unit-cells: leakage
+	for database in $(RESULTS)/1_synth.odb $(RESULTS)/3_place.odb $(FINAL)/6_final.odb; do \
+	  openroad -no_splash -exit -python scripts/unit_cells.py $$database || exit 1; \
+	done
+
+test-unit-cells: place
+	tests/unit_cells/run.sh $(RESULTS)/3_place.odb $(BUILD)/unit-cells-tests
 
 # hold buffers by the endpoint that they serve, on the flow's result and on the final database
 hold-census: leakage
