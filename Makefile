@@ -119,8 +119,9 @@ leakage: $(LEAKAGE)/6_final.odb
 # derivation again and fails where it no longer gives the configured outline
 DIE_AREA_SET := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
 CORE_AREA_SET := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
+ROWS_HALO_SET := $(shell sed -n 's/^export MACRO_ROWS_HALO_X = //p' flow/config.mk)
 outline: synth
-	openroad -no_splash -exit -python flow/floorplan.py outline $(RESULTS)/1_synth.odb $(BUILD)/outline.tcl
+	MACRO_ROWS_HALO_X=$(ROWS_HALO_SET) openroad -no_splash -exit -python flow/floorplan.py outline $(RESULTS)/1_synth.odb $(BUILD)/outline.tcl
 	grep -qxF 'set ::env(DIE_AREA) {$(DIE_AREA_SET)}' $(BUILD)/outline.tcl || { echo "outline: the derived die differs"; exit 1; }
 	grep -qxF 'set ::env(CORE_AREA) {$(CORE_AREA_SET)}' $(BUILD)/outline.tcl || { echo "outline: the derived core differs"; exit 1; }
 	@echo "outline: the frozen synthesis gives the configured die ($(DIE_AREA_SET)) and core ($(CORE_AREA_SET))"
@@ -181,13 +182,14 @@ test-floorplan: place
 
 # sign-off
 # the command judges the frozen design (after the timing fix) and the leakage recovery ECO, each in its own
-# folder, and the project's own scripts cover what it does not; every verdict is printed before make fails
+# folder, and the project's own scripts cover what it does not; every verdict is printed before make fails.
+# The two runs go one after the other: side by side they took more than the machine's 47 GB (clean run A).
 signoff: views
 	rm -f $(BUILD)/verdicts.txt
 	for name in icd_engine icd_engine_leakage; do \
-	  { signoff run signoff/$$name.toml --out build/signoff/$$name > $(BUILD)/signoff-$$name.log 2>&1; \
-	    echo "signoff $$name exit $$?" >> $(BUILD)/verdicts.txt; } & \
-	done; wait
+	  signoff run signoff/$$name.toml --out build/signoff/$$name > $(BUILD)/signoff-$$name.log 2>&1; \
+	  echo "signoff $$name exit $$?" >> $(BUILD)/verdicts.txt; \
+	done
 	tail -n 3 $(BUILD)/signoff-icd_engine.log $(BUILD)/signoff-icd_engine_leakage.log
 	for script in scan-shift xprop vt-report check-floorplan outline; do \
 	  $(MAKE) --no-print-directory $$script; echo "$$script exit $$?" >> $(BUILD)/verdicts.txt; \
