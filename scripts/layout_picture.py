@@ -17,7 +17,7 @@ names = {
     "u_lane_reduction": "lane reduction", "u_sweep_sequencer": "sweep sequencer", "u_coef_port": "coefficient port",
     "u_band_in_port": "band in port", "u_band_out_port": "band out port", "u_vox_in_port": "voxel in port",
     "u_vox_out_port": "voxel out port", "u_axi_regs": "register port", "u_engine_control": "engine control",
-    "other": "buffers and taps",
+    "other": "inserted, shared, taps",
 }
 colours = {
     "macro": 0x404040, "gen_lane[0]": 0xd62728, "gen_lane[1]": 0xff7f0e, "gen_lane[2]": 0x2ca02c,
