@@ -12,10 +12,35 @@ The top must derive axi_clk from the source of core_clk by a divide by two, so t
 rising edge of core_clk and both arrive at the block's pins in phase. The block times every path between the two
 clocks in one core cycle and has no synchronizer, so a phase error at the pins appears directly as setup or hold on
 those paths. Inside the block the axi_clk root is delayed until both clocks have the same mean insertion within 30
-ps, so the top balances the two clock pins to each other and to the insertion given in the block's timing views.
+ps at SS, so the top balances the two clock pins to each other and to the insertion below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - core_clk mean insertion (ps)
+     - axi_clk mean insertion (ps)
+   * - SS
+     - 297.6
+     - 319.6
+   * - FF
+     - 183.8
+     - 178.8
+
+The figures are the mean clock arrival at the registers of the final database of clean run A (commit 936ef23),
+one corner a session, from ``make insertion`` (``flow/views/insertion.tcl``).
 
 In scan shift the top must bypass its divider, so that axi_clk runs at the 100 MHz shift clock in phase with
 core_clk. A divided axi_clk would shift the register port's part of a chain on every second edge only.
+
+Hold margin
+-----------
+
+The block's worst hold slack at FF is +10.3 ps in both modes, from sign-off of the final database of clean run A
+(commit 936ef23). Flat timing across the accelerator's top, with both netlists and their parasitics, can read hold
+inside a block 4 to 6 ps worse than the block timed alone. The block keeps at least 6 ps for that, and the top
+must still check hold flat across the boundary, since no flat timing of the accelerator has been run with this
+block.
 
 Resets
 ------
@@ -28,11 +53,17 @@ axi_rst_n.
 Power
 -----
 
-The block's grid is fed at its M9 pins. Its static IR drop of at most 3% on each rail is measured from those pins,
-with 3 mW for each band bank and 4 mW for each column buffer. The sign-off tool adds these figures to the power
-that the macros' Liberty views give on the workload (about 2.8 mW each), so the block's drop is judged at about
-twice the stated macro power. The drop of the accelerator's grid between the bumps
-and the block's M9 pins adds to it, so the top must budget its own share of the chip's drop above the block's 3%.
+The block's grid is fed at its M9 pins. The specification allows 3% of static drop on each rail for the whole chip,
+and the levels share it, since the drop of the accelerator's grid between the bumps and the block's pins adds to the
+block's own. On the final database of clean run A (commit 936ef23) the block drops 0.52% on VDD (3.62 mV, at
+band bank 0) and 0.59% on VSS (4.16 mV, at a band store read register) from its M9 pins at the workload's power
+(sign-off's IR analysis), so the accelerator's grid must keep its drop between the bumps and the block's pins within
+2.48% on VDD and 2.41% on VSS.
+
+The block's figure is an estimate in one respect. Sign-off adds the power that the specification states for each
+macro (3 mW for each band bank and 4 mW for each column buffer) to the power that the macros' Liberty views give on
+the workload (about 2.8 mW each), so the block's drop is judged at about twice the stated macro power, and the share
+left to the top is the smaller for it.
 
 Pins
 ----

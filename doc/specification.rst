@@ -12,7 +12,7 @@ subtract the step's projection from the errors in the band. At the end the band 
 the engine.
 
 The accelerator holds 32 engines. The engine is hardened as one flat ASAP7 block named ``icd_engine`` at 1.0 GHz,
-with 81,901 placed cells (measured in run pass2, taps excluded) and ten SRAM macros. Ports, stream formats and
+with 86,290 placed cells (measured in clean run A, taps excluded) and ten SRAM macros. Ports, stream formats and
 registers are specified in the Simpsonite-ICD Engine Interface. Other figures in this document are planned or
 estimated. Measured figures are kept in the run records and the README.
 

@@ -118,7 +118,9 @@ The sign-off run of the first full pass (``runs/first-pass.rst``) ran every benc
 the final netlists from three random starts and from all ones, and proved the final netlist equal to the
 synthesised one and to the RTL with scan_en held at 0. The r4_positive run, added after that pass, passes
 on the synthesised netlist and on the netlist of run pass2's timing fix database from the same four starts
-(sign-off gate-level check alone, all twelve runs passed). Three scripts of the project cover what the sign-off
+(sign-off gate-level check alone, all twelve runs passed). Sign-off of clean run A (``runs/clean-run.rst``) ran
+the gate-level check on its synthesised netlist and on the netlists of its frozen design and its final database
+(24 of 24 items each) and the equivalence proofs on both. Three scripts of the project cover what the sign-off
 tool does not.
 
 .. list-table::

@@ -209,3 +209,64 @@ four threads. core_clk's mean insertion came back to 319 ps at SS. The tree's re
 and global routing's 82 more, 2,728 in all (3.0% of the cells): 1,314 at scan inputs, 277 at SRAM inputs, 350
 after input ports, 705 other and 82 of mixed endpoints, all but eight of them HB4xp67. The flow read +14.8 ps of
 setup at SS and +12.0 ps of hold at FF at global route, with no overflow.
+
+Clean run
+---------
+
+Clean run A (commit 936ef23, ``make signoff NUM_CORES=8`` in a fresh clone with an empty build folder; its record
+is ``runs/clean-run.rst``) built the same 2,728 hold cells as dev3, and the ECO stages added none. ``make
+hold-census`` on the base and the final database::
+
+    hold buffers: 2728 of 90526 cells (3.0%)
+      scan        1314
+      sram         277
+      crossing       0
+      port         350
+      other        705
+      mixed         82
+      masters: HB4xp67_ASAP7_75t_R 2716, BUFx2_ASAP7_75t_R 7, BUFx4_ASAP7_75t_R 4, HB1xp67_ASAP7_75t_R 1
+
+(the base database has 2,720 HB4xp67 and no BUFx4; the timing fix resized four buffers). The 90,526 cells count
+taps and row end caps and no fill.
+
+The timing fix read, on the base database with both corners and the flow's SPEF for each::
+
+    before slow: worst setup 0.4 ps, worst hold 28.6 ps
+    before fast: worst setup 142.7 ps, worst hold 8.9 ps
+    [INFO RSZ-0094] Found 5 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+    [INFO RSZ-0033] No hold violations found.
+
+Its worst setup of +0.4 ps is on a path from ``scan_in`` that sign-off does not time in func, where it holds
+scan_en at 0. The leakage recovery then read::
+
+    before fast: worst setup 144.9 ps, worst hold 9.4 ps, setup violations 0, hold violations 0
+    after fast: worst setup 146.0 ps, worst hold 10.3 ps, setup violations 0, hold violations 0
+
+and sign-off, on each database in its own configuration (``signoff run ... --record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - hold at FF, func and shift (ps)
+     - hold at SS (ps)
+     - setup at SS, func (ps)
+   * - pass2 final (rail fix)
+     - +3.4
+     - +39.0
+     - +13.6
+   * - clean run A, frozen design (fix)
+     - +9.4
+     - +28.3
+     - +3.2
+   * - clean run A, final (leakage)
+     - +10.3
+     - +28.3
+     - +3.3
+
+The leakage recovery read the same hold at FF as sign-off on both of its databases, to 0.1 ps (+9.4 and +10.3).
+Sign-off was not run on the base database of clean run A, so the timing fix's +8.9 ps there has no sign-off
+figure beside it. Hold at FF meets the
++6 ps aim with 2,728 hold cells against pass2's 8,094. Setup at SS is 10 ps below pass2's; its cause is in
+``runs/clean-run.rst``.

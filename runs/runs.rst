@@ -168,6 +168,16 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - not run
      - 10,747
      - hold-correlation.rst
+   * - clean A
+     - 936ef23 (0530e5f), fresh clone, NUM_CORES=8
+     - final database after both ECOs, views, sign-off
+     - +3.2 (sign-off, SS); +3.3 after the leakage ECO
+     - 0
+     - none, +9.4 at FF; +10.3 after the leakage ECO
+     - 0
+     - 0 beyond stock
+     - 10,624
+     - clean-run.rst
 
 RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
 paragraph declares it.

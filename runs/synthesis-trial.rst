@@ -208,6 +208,13 @@ buffers, 607 loads, 14 axi_clk root delay buffers and 3 delay buffers) and 128 r
 and 10,938 um2 in all. The first estimate of the plan was about 50,000 placed cells, and the specification's
 limit is 100,000.
 
+Clean run A (``runs/clean-run.rst``), with the committed margins, gave the same synthesis, unit by unit, and the
+same placed count of every unit; its placement's repair added 3,961 buffers (82,009 cells). Its final database
+(``make unit-cells``) keeps every unit's placed count and adds 2,728 hold cells, 1,478 clock tree cells as in pass2
+and 75 more repair cells, 86,290 cells and 10,624 um2 in all. Of its hold cells, 135 serve lanes 2 and 3 alone
+(pass2: 780 with half of those serving several lanes), so two lanes would save 645 fewer routed cells than
+the table below gives for pass2.
+
 Two lanes
 ~~~~~~~~~
 

@@ -9,38 +9,68 @@ subtracts each step's projection from the band. It is hardened as one flat ASAP7
 
 ![Final layout: bank pairs along the north edge, column buffers in the middle, cells coloured by unit](runs/final.png)
 
-The picture is the final database of run pass2 after its ECO stages (`runs/second-pass.rst`): macros in dark
-grey, cells coloured by unit.
+The picture is the final database of clean run A, after its leakage recovery ECO (`runs/clean-run.rst`): macros
+in dark grey, and each cell in its unit's colour, by name for registers and by connection for the flat logic.
+Inserted buffers, the clock tree, logic shared between units and taps are light grey.
 
 ## Targets and results
 
-| target | specification | measured | run |
+Every figure comes from clean run A: `make signoff NUM_CORES=8` in a fresh clone of commit 936ef23 with an empty
+build folder, and `signoff run ... --record` on its databases (`runs/clean-run.rst`). The final database is the one
+after the leakage recovery ECO (configuration `icd_engine_leakage`); the frozen design is the routed database after
+the timing fix (configuration `icd_engine`).
+
+| target | specification | measured | source |
 | --- | --- | --- | --- |
 | super-voxel rate | at most 40,000 cycles | 28,904 cycles | sign-off bench, test=workload |
 | step path | at most 40 cycles | 34 cycles, worst over every run | sign-off bench, every run |
-| arithmetic | bit-exact against the model | bit-exact in all eleven runs, RTL and both netlists | sign-off bench and gatesim |
-| setup at SS, 1.0 GHz | slack not negative | +13.6 ps at SS in func; +4.69 ns in shift | whole sign-off run "final", `runs/second-pass.rst` |
-| hold at SS and FF | slack not negative | +39.0 ps at SS and +3.4 ps at FF, both modes | whole sign-off run "final", `runs/second-pass.rst` |
-| static IR drop | at most 3% per rail | 0.75% on VDD, 0.59% on VSS, fed at the M9 pins | whole sign-off run "final", `runs/second-pass.rst` |
-| power | none | 84.4 mW on the workload at TT, 60.4 mW of it in the macros; 1.33 mW of leakage | whole sign-off run "final", `runs/second-pass.rst` |
-| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 1.6% SLVT and 89.2% RVT of cells, 1.4% and 82.1% of area; 37.2 uW of standard-cell leakage at TT | `scripts/vt_report.py` on the final database |
-| DRC, LVS, antennas | clean | no marker beyond the rules that stock blocks break; LVS clean; the kit has no antenna rules | whole sign-off run "final", `runs/second-pass.rst` |
-| cells | about 50,000 planned, 100,000 in the specification's limits | 82,195 synthesised, 91,605 placed | whole sign-off run "final", `runs/second-pass.rst` |
+| arithmetic | bit-exact against the model | bit-exact in all twelve runs, on the RTL and the netlists | sign-off bench and gatesim |
+| setup at SS, 1.0 GHz | slack not negative | +3.3 ps in func (frozen design +3.2 ps); +4.56 ns in shift | sign-off, both configurations |
+| hold at SS and FF | slack not negative; the block keeps 6 ps at FF for the top | +10.3 ps at FF in both modes (frozen design +9.4 ps); +28.3 ps at SS | sign-off, both configurations |
+| static IR drop | at most 3% per rail | 0.52% on VDD, 0.59% on VSS, fed at the M9 pins (an estimate) | sign-off, final database |
+| power | none | 84.2 mW on the workload at TT, 60.4 mW of it in the macros (an estimate) | sign-off, final database |
+| leakage at TT | goal at most 1.40 mW | 1.33 mW, 41.2 uW of it in standard cells; frozen design 1.51 mW | sign-off goal; `make vt-report` |
+| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 2.2% SLVT and 87.8% RVT of cells, 1.9% and 80.3% of area | `make vt-report` (`runs/generated-vt-report.tsv`) |
+| die | goal at most 39,416 um2 | 39,415 um2, 276.48 by 142.56 um | sign-off goal |
+| DRC, LVS, antennas | clean | no judged marker; LVS clean (metal traced to the cells' pins, no device extraction); the kit has no antenna rules | sign-off, both configurations |
+| frozen design | the leakage ECO changes only threshold flavours | 0 changes to logic, placement, pins, pin order, outline, clock tree and every wire and via layer | sign-off, `icd_engine_leakage` |
+| cells | about 50,000 planned, 100,000 in the specification's limits | 82,195 synthesised, 86,290 placed (taps excluded), 2,728 of them hold cells | sign-off; `make hold-census` |
 
-The block is signed off: `signoff run signoff/icd_engine.toml` gave SIGNOFF PASS on the final database, the
-routed second pass after its timing fix, leakage recovery and rail fix (`runs/second-pass.rst`), with
-`runs/signoff.csv` recorded from that run. The project's own scripts pass on it: the scan shift simulation
-(8 of 8 chains) and the Vt report, and the floorplan and chain check on its placed database; the four-state simulation passes on the RTL
-and the synthesised netlist. Three things stand open. Two flow settings changed while the second pass ran, so
-a rebuild from a clean checkout repeats it with the committed settings and gives a database that has not been
-signed off, and `make signoff` has not yet run end to end. Hold at FF is +3.4 ps, less than the 4 to 6 ps by
-which flat timing at a top can read worse. The cell count is 83% over the plan's estimate of 50,000, mostly in
-the split multipliers, the faster adders of the classic mapper and the hold buffers (`runs/synthesis-trial.rst`),
-and lies within the specification's planned size of 100,000.
+Setup and hold of paths through the SRAMs rest on their typical-only timing views, and the power and IR figures on
+the macro power that the specification states: sign-off marks these figures as estimates.
 
-RTL freeze is declared at commit 0530e5f, the RTL of every run since the first placement; this README
-declares it (`runs/runs.rst`). From here on every RTL change needs a reason from a report, a review or a
-failing test, and CI runs coverage as well as the bench and mutants.
+## Status
+
+Sign-off: `signoff run signoff/icd_engine.toml` and `signoff run signoff/icd_engine_leakage.toml` gave SIGNOFF PASS
+on clean run A's databases (28 and 29 checks passed), and `runs/signoff.csv` is recorded from them. Clean run A's
+own `make signoff` did not pass: the committed record was still the previous pass's, the two sign-off runs side by
+side ran out of memory, and the outline target lacked a variable. Commit 4d4931f fixed the last two, and c9531e3
+committed the record. Clean run B, an uninterrupted `make signoff` of c9531e3, is the proof that one run of one
+commit passes; its result is in `runs/clean-run.rst`.
+
+Closed in this pass: the outline is fixed at the goal in flow/config.mk; the grid feeds every cell rail by
+construction, with no rail fix stage (IR on VSS 0.59%, where pass2's base read 3.74%); hold at FF is +10.3 ps with
+2,728 hold cells, against +3.4 ps with 8,094 in pass2 (`runs/hold-correlation.rst`); the leakage recovery is an ECO
+with its own configuration and frozen check; the hand-off views are built and read back, with integration notes in
+`doc/integration.rst`.
+
+Open:
+
+- Setup at SS is +3.2 ps on the frozen design, below the +13.6 ps of pass2 that this pass aimed to keep. The worst
+  path is the sweep sequencer's replay record fanning out to the lanes' slice logic; the timing fix left it there
+  (`runs/clean-run.rst`, section Setup at SS).
+- The SRAMs have typical timing views only, and their power is the stated figure: the figures above that rest on
+  them are estimates.
+- No flat timing of the accelerator's top has been run with this block (`doc/integration.rst`, Hold margin).
+- The cell count is 73% over the plan's estimate of 50,000, mostly in the split multipliers, the faster adders of
+  the classic mapper and the repair buffers, and lies within the specification's limit of 100,000
+  (`runs/synthesis-trial.rst`).
+- Four mutants of sign-off's draw survive, three of 30 over all modules and one of 20 in control logic; the
+  reasons are in `doc/verification.rst`.
+
+RTL freeze is declared at commit 0530e5f, the RTL of every run since the first placement (`runs/runs.rst`). From
+here on every RTL change needs a reason from a report, a review or a failing test, and CI runs coverage as well as
+the bench and mutants.
 
 ## Tools
 
@@ -60,11 +90,14 @@ picture.
     make signoff       # the views, both sign-off configurations and the project's own scripts, with their verdicts
     make scan-shift xprop vt-report outline test-scan   # the own scripts alone
     make hold-census   # hold buffers by the endpoint that they serve
+    make unit-cells    # cells by unit on the frozen synthesis, the placed design and the final database
+    make picture       # runs/final.png from the final database
 
-`make test` is what CI runs (`.ci/run`). In a clean clone with 8 threads and an empty HOME it took 18 minutes,
-most of them in synthesis, placement and the mutants. A stage of the flow runs again only
-when the content of its sources changes. `build/` is a scratch folder and is not kept in the repository; the
-whole flow to GDS took 78 minutes on 8 threads and the ECO stages about 50 more.
+`make test` is what CI runs (`.ci/run`). In a clean clone of commit 936ef23 with 8 threads and an empty HOME it
+passed in 18 minutes, most of them in synthesis, placement and the mutants, while clean run A used the other
+cores. A stage of the flow runs again only when the content of its sources changes. `build/` is a scratch folder
+and is not kept in the repository. In clean run A, on 8 threads, the flow to GDS took 70 minutes, the ECO stages
+64, the views 10 and sign-off with the own scripts 14; its memory peaked in detailed routing, at about 30 GB.
 
 ## Layout of the repository
 
