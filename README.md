@@ -93,8 +93,8 @@ picture.
     make unit-cells    # cells by unit on the frozen synthesis, the placed design and the final database
     make picture       # runs/final.png from the final database
 
-`make test` is what CI runs (`.ci/run`). In a clean clone of commit 936ef23 with 8 threads and an empty HOME it
-passed in 18 minutes, most of them in synthesis, placement and the mutants, while clean run A used the other
+`make test` is what CI runs (`.ci/run`). In a clean clone of commit ed1b1ca with NUM_CORES=6 and an empty HOME it
+passed in 18 minutes, most of them in synthesis, placement and the mutants, while clean run B used the other
 cores. A stage of the flow runs again only when the content of its sources changes. `build/` is a scratch folder
 and is not kept in the repository. In clean run A, on 8 threads, the flow to GDS took 70 minutes, the ECO stages
 64, the views 10 and sign-off with the own scripts 14; its memory peaked in detailed routing, at about 30 GB.
