@@ -192,19 +192,32 @@ Setup at SS
 
 Setup at SS is +3.2 ps on the frozen design, against the +13.6 ps of pass2 that the clean run aimed to keep. The
 worst path runs from ``u_sweep_sequencer.replay_records[104]`` to ``gen_lane[2].u_lane.gen_view[1].slice_3[17]``:
-the replay record fans out to the four lanes through a BUFx5 with 23 loads (98 ps of slew) and an SLVT NOR2x2
-with 13 (184 ps), then 12 more cells of the lane's slice logic, 920 ps from clock to data. The flow read +14.8 ps for
-the whole design at global route and +0.35 ps after detailed routing (on a scan_en path that sign-off holds at 0);
-the timing fix, with a 10 ps setup margin, found five endpoints under that margin, swapped four cells' Vt and left
-the path at +3.2 ps. Rebuffering that fan-out in the timing fix, or a larger setup margin at global route, was not
-tried in this session. The leakage recovery's swaps may not take setup below 30 ps or the frozen design's worst,
-whichever is lower, and setup came out at +3.3 ps.
+the replay record fans out to the lanes through a BUFx5 with 23 loads (98 ps of slew) and an SLVT NOR2x2,
+``_081858_``, with 13 (184 ps), then 12 more cells of the lane's slice logic, 920 ps from clock to data.
+
+Read in separate sessions that load run A's databases as the ECO stages do (``runs/scripts/setup_path.tcl``: both
+corners, the flow's SPEF for each, scan_en held at 0 as sign-off holds it in func), this path had +14.6 ps on the
+base database and +3.16 ps on the frozen design, which equals sign-off. The base database's worst was +0.35 ps,
+from a band store read register into bank 1's write data (``wd_in[0]``), as the flow's final report also gave. The
+timing fix, with its 10 ps setup margin, worked on the endpoints under that margin, bank 1's write data among them,
+with four Vt swaps and one pin swap, and its own table ended at +10.6 ps over those endpoints::
+
+    [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
+    [INFO RSZ-0043] Swapped pins on 1 instances.
+
+The pin swap was on ``_081858_``: its nets on inputs A and B are exchanged between the two databases, and its delay
+on this path rose from 78.9 to 90.5 ps at nearly the same load and slew: 11.6 ps, more than the path's whole loss of 11.4 ps. A
+repair at a 20 ps margin on the base database (``runs/scripts/setup_repair.tcl``), neither routed nor loaded again,
+also swapped the pins of one instance and then read this path at +29.1 ps, so the repair's own timing does not show
+what the swap costs the other input's paths. Leaving pin swaps out of the timing fix's moves, or timing the result
+again from a fresh load before it is accepted, was not tried in this session. The leakage recovery's swaps may not
+take setup below 30 ps or the frozen design's worst, whichever is lower, and setup came out at +3.3 ps.
 
 Unchecked
 ~~~~~~~~~
 
-* Sign-off was not run on the base database of run A (the flow's final report read +0.35 ps of setup on a
-  scan_en path and +8.1 ps of hold at FF).
+* Sign-off was not run on the base database of run A (the flow's final report read +0.35 ps of setup, into bank
+  1's write data, and +8.1 ps of hold at FF).
 * The DRC deck ran on the windows that sign-off draws, 84 of 420, as in every run without ``--release``.
 * The views were read back by ``make views`` (``flow/views/check.tcl``); no top has read them.
 

@@ -237,8 +237,8 @@ The timing fix read, on the base database with both corners and the flow's SPEF 
     [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
     [INFO RSZ-0033] No hold violations found.
 
-Its worst setup of +0.4 ps is on a path from ``scan_in`` that sign-off does not time in func, where it holds
-scan_en at 0. The leakage recovery then read::
+Its worst setup of +0.4 ps is on a path into bank 1's write data; the setup loss that the fix caused elsewhere is
+in ``runs/clean-run.rst``, section Setup at SS. The leakage recovery then read::
 
     before fast: worst setup 144.9 ps, worst hold 9.4 ps, setup violations 0, hold violations 0
     after fast: worst setup 146.0 ps, worst hold 10.3 ps, setup violations 0, hold violations 0

@@ -57,8 +57,9 @@ with its own configuration and frozen check; the hand-off views are built and re
 Open:
 
 - Setup at SS is +3.2 ps on the frozen design, below the +13.6 ps of pass2 that this pass aimed to keep. The worst
-  path is the sweep sequencer's replay record fanning out to the lanes' slice logic; the timing fix left it there
-  (`runs/clean-run.rst`, section Setup at SS).
+  path is the sweep sequencer's replay record fanning out to the lanes' slice logic: it had +14.6 ps on the base
+  database, and the timing fix's one pin swap, made for another endpoint, cost it 11.6 ps (`runs/clean-run.rst`,
+  section Setup at SS).
 - The SRAMs have typical timing views only, and their power is the stated figure: the figures above that rest on
   them are estimates.
 - No flat timing of the accelerator's top has been run with this block (`doc/integration.rst`, Hold margin).
