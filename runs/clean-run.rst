@@ -18,8 +18,8 @@ gives SIGNOFF PASS and the project's own scripts pass. Two such runs were made o
      - every stage, ECO stage and view built; ``make signoff`` failed: see below
    * - clean B
      - c9531e3
-     - from 12:13
-     - see the section Clean run B
+     - 12:13 to 14:56, 2 h 43 min
+     - SIGNOFF PASS in both configurations, every own script passed
 
 The flow's inputs are the same in both commits: c9531e3 adds to 936ef23 only the Makefile's sign-off and outline
 targets (4d4931f) and ``runs/signoff.csv`` recorded from clean run A. The script that made each run clones the
@@ -224,4 +224,25 @@ Unchecked
 Clean run B
 -----------
 
-Started at 12:13 from c9531e3, while this record was written. Its result is added here when it ends.
+``make signoff NUM_CORES=8`` in a fresh clone of c9531e3 with an empty build folder ran from 12:13 to 14:56
+(2 h 43 min, 30.6 GB at its peak) without intervention and exited 0. During its first hour the release checks of
+``runs/release-1.0.rst`` and a CI run used the machine's other cores. Its verdicts::
+
+    signoff icd_engine exit 0
+    signoff icd_engine_leakage exit 0
+    scan-shift exit 0
+    xprop exit 0
+    vt-report exit 0
+    check-floorplan exit 0
+    outline exit 0
+
+    SIGNOFF PASS icd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icd_engine_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SCAN SHIFT PASS: 8 of 8 chains shift, 88 s
+    xprop: PASS
+    14 passed, 0 failed
+    outline: the frozen synthesis gives the configured die (0 0 276.48 142.56) and core (4.32 4.32 272.16 138.24)
+
+Both record checks passed (16 of 16 items), and the figures that sign-off printed equal run A's. The DEF of the
+base, frozen and final databases is byte for byte the same as run A's (``cmp``), so every figure of run A in this
+record and in the README is also run B's.

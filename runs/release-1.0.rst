@@ -38,10 +38,10 @@ no macro is a hardened block, and no project fault is listed.
 Own scripts
 -----------
 
-From clean run A's ``make signoff`` (``runs/clean-run.rst``): the scan shift simulation (8 of 8 chains), the
-four-state simulation, the Vt report (2.22% SLVT and 87.83% RVT of cells) and the floorplan and chain check
-(14 of 14) passed. The outline check failed there for a missing variable; after the fix in 4d4931f it passed on
-the same build.
+From clean run B's ``make signoff`` (``runs/clean-run.rst``): the scan shift simulation (8 of 8 chains), the
+four-state simulation, the Vt report (2.22% SLVT and 87.83% RVT of cells), the floorplan and chain check (14 of
+14) and the outline check passed. In clean run A the outline check had failed for a missing variable, fixed in
+4d4931f.
 
 Figures
 -------
@@ -75,4 +75,10 @@ From the release runs, final database unless marked:
 Clean run B
 -----------
 
-@CLEANB@
+Clean run B, one uninterrupted ``make signoff NUM_CORES=8`` of c9531e3 from a fresh clone and an empty build
+folder, gave SIGNOFF PASS in both configurations (29 and 30 checks passed, record included) and passed every own
+script: the scan shift simulation (8 of 8 chains), the four-state simulation, the Vt report, the floorplan and
+chain check (14 of 14) and the outline check (``runs/clean-run.rst``). Its base, frozen and final databases are
+the same, DEF for DEF, as clean run A's, on which the release checks above ran.
+
+Release 1.0 is declared at commit c9531e3.

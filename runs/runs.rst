@@ -178,6 +178,16 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - 0 beyond stock
      - 10,624
      - clean-run.rst
+   * - clean B
+     - c9531e3 (0530e5f), fresh clone, NUM_CORES=8
+     - make signoff end to end, SIGNOFF PASS
+     - +3.2 (sign-off, SS); +3.3 after the leakage ECO
+     - 0
+     - none, +9.4 at FF; +10.3 after the leakage ECO
+     - 0
+     - 0 beyond stock
+     - 10,624
+     - clean-run.rst
 
 RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
 paragraph declares it.

@@ -15,8 +15,9 @@ Inserted buffers, the clock tree, logic shared between units and taps are light 
 
 ## Targets and results
 
-Every figure comes from clean run A: `make signoff NUM_CORES=8` in a fresh clone of commit 936ef23 with an empty
-build folder, and `signoff run ... --record` on its databases (`runs/clean-run.rst`). The final database is the one
+Every figure comes from clean run A (commit 936ef23) and equals clean run B's (commit c9531e3, the same flow
+inputs and the same databases): `make signoff NUM_CORES=8` in a fresh clone with an empty build folder
+(`runs/clean-run.rst`). The final database is the one
 after the leakage recovery ECO (configuration `icd_engine_leakage`); the frozen design is the routed database after
 the timing fix (configuration `icd_engine`).
 
@@ -41,12 +42,14 @@ the macro power that the specification states: sign-off marks these figures as e
 
 ## Status
 
-Sign-off: `signoff run signoff/icd_engine.toml` and `signoff run signoff/icd_engine_leakage.toml` gave SIGNOFF PASS
-on clean run A's databases (28 and 29 checks passed), and `runs/signoff.csv` is recorded from them. Clean run A's
-own `make signoff` did not pass: the committed record was still the previous pass's, the two sign-off runs side by
-side ran out of memory, and the outline target lacked a variable. Commit 4d4931f fixed the last two, and c9531e3
-committed the record. Clean run B, an uninterrupted `make signoff` of c9531e3, is the proof that one run of one
-commit passes; its result is in `runs/clean-run.rst`.
+The block is signed off, and release 1.0 is declared at commit c9531e3 (`runs/release-1.0.rst`). Clean run B, one
+uninterrupted `make signoff NUM_CORES=8` of c9531e3 from a fresh clone and an empty build folder, gave SIGNOFF PASS
+for both configurations, `icd_engine` (29 checks passed) and `icd_engine_leakage` (30), with the record check, and
+every own script passed: the scan shift simulation (8 of 8 chains), the four-state simulation, the Vt report, the
+floorplan and chain check and the outline check. Its databases equal clean run A's DEF for DEF, so the figures
+above are run B's too. `signoff run ... --release` passed for both configurations on those databases. Clean run
+A's own `make signoff` had failed on the stale record, on memory with the two sign-off runs side by side, and on a
+missing variable in the outline target; 4d4931f and c9531e3 fixed these (`runs/clean-run.rst`).
 
 Closed in this pass: the outline is fixed at the goal in flow/config.mk; the grid feeds every cell rail by
 construction, with no rail fix stage (IR on VSS 0.59%, where pass2's base read 3.74%); hold at FF is +10.3 ps with
