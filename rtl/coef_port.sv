@@ -9,9 +9,9 @@ module coef_port (
   input  logic         coef_valid,
   output logic         coef_ready,
 
-  // one beat held for the sweep, taken at the start of the frame that accumulates it
-  output logic         beat_valid,
-  output logic [127:0] beat,
+  // one beat held for the sweep, taken at the start of the frame that accumulates it, in a copy for each side
+  output logic              beat_valid,
+  output logic [1:0][127:0] beat,
   input  logic         beat_taken,
 
   // column buffer write, even beat with the odd one as one word
@@ -87,9 +87,14 @@ module coef_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arrived) begin
-      beat <= arrived_data;
+  // the west copy serves lanes 0 and 1 and bank pairs 0 and 1, the east copy the rest; keep stops synthesis
+  // from merging the two registers back into one
+  for (genvar side = 0; side < 2; side++) begin : gen_side
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (arrived) begin
+        beat[side] <= arrived_data;
+      end
     end
   end
 
@@ -115,6 +120,6 @@ module coef_port (
     end
   end
 
-  assign column_data = {beat, even_beat};
+  assign column_data = {beat[0], even_beat};
 
 endmodule

@@ -91,8 +91,8 @@ module icd_engine (
   logic [7:0][17:0]    replay_rounded;
 
   // coefficients
-  logic         beat_valid;
-  logic [127:0] beat;
+  logic              beat_valid;
+  logic [1:0][127:0] beat;
   logic         beat_taken;
   logic         column_write;
   logic         column_write_select;
@@ -106,9 +106,9 @@ module icd_engine (
 
   // lanes
   logic                    replay_load;
-  logic [127:0]            replay_records;
+  logic [1:0][127:0]       replay_records;
   logic                    accumulate_select;
-  logic [127:0]            accumulate_records;
+  logic [1:0][127:0]       accumulate_records;
   logic                    accumulate_capture;
   logic                    accumulate_first;
   logic                    accumulate_last;
@@ -335,11 +335,11 @@ module icd_engine (
       .step_load          (step_load),
       .step_broadcast     (step_broadcast),
       .replay_load        (replay_load),
-      .replay_records     (replay_records),
+      .replay_records     (replay_records[lane / 2]),
       .replay_update      (update),
       .replay_rounded     (rounded),
       .accumulate_select  (accumulate_select),
-      .accumulate_records (accumulate_records),
+      .accumulate_records (accumulate_records[lane / 2]),
       .accumulate_capture (accumulate_capture),
       .accumulate_first   (accumulate_first),
       .accumulate_last    (accumulate_last),

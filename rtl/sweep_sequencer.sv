@@ -9,7 +9,7 @@ module sweep_sequencer
 
   // coefficient beats
   input  logic                  beat_valid,
-  input  logic [127:0]          beat,
+  input  logic [1:0][127:0]     beat,
   output logic                  beat_taken,
 
   // column buffer of the replayed voxel
@@ -27,9 +27,9 @@ module sweep_sequencer
 
   // lanes
   output logic                  replay_load,
-  output logic [127:0]          replay_records,
+  output logic [1:0][127:0]     replay_records,
   output logic                  accumulate_select,
-  output logic [127:0]          accumulate_records,
+  output logic [1:0][127:0]     accumulate_records,
   output logic                  accumulate_capture,
   output logic                  accumulate_first,
   output logic                  accumulate_last,
@@ -73,7 +73,7 @@ module sweep_sequencer
   logic           next_prefetch;
   logic           go;
   logic           step_ready;
-  logic [127:0]   replay_next;
+  logic [1:0][127:0] replay_next;
   logic           replay_next_valid;
   logic           fetch_half;
   logic [7:0][7:0] replay_address;
@@ -229,21 +229,25 @@ module sweep_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (column_read_valid) begin
-      replay_next <= fetch_half ? column_read_data[255:128] : column_read_data[127:0];
+  // record copies for the west and east sides, loaded at the same edge, as the held beat in the port
+  for (genvar side = 0; side < 2; side++) begin : gen_side
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (column_read_valid) begin
+        replay_next[side] <= fetch_half ? column_read_data[255:128] : column_read_data[127:0];
+      end
     end
   end
 
-  // bank addresses: row of the lane's channel, then view quad
+  // bank addresses: row of the lane's channel, then view quad, from the records of the bank's side
   for (genvar b = 0; b < 8; b++) begin : gen_address
     logic [3:0] replay_base;
     logic [3:0] accumulate_base;
     logic [2:0] replay_row;
     logic [2:0] accumulate_row;
 
-    assign replay_base = replay_next[64 * (b / 4) + 40 +: 4];
-    assign accumulate_base = beat[64 * (b / 4) + 40 +: 4];
+    assign replay_base = replay_next[(b % 4) / 2][64 * (b / 4) + 40 +: 4];
+    assign accumulate_base = beat[(b % 4) / 2][64 * (b / 4) + 40 +: 4];
     assign replay_row = channel_row(b[1:0], replay_base);
     assign accumulate_row = channel_row(b[1:0], accumulate_base);
     assign replay_address_next[b] = {replay_row[1:0], next_frame[6:1]};

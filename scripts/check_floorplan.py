@@ -511,6 +511,85 @@ def check_rails(block):
             else "no followpin rail found"))
 
 
+COPIES = {"record": r"u_sweep_sequencer\.replay_records\\?\[(\d+)\\?\]",
+          "beat": r"u_coef_port\.beat\\?\[(\d+)\\?\]"}
+COPY_WIDTH = 128
+# four 10-bit coefficients and the 4-bit base channel of each view's 64-bit record; the flow removes the
+# flops of the unused field
+RECORD_USED = 44
+SIDED_ENDPOINTS = [
+    (r"gen_lane\\?\[(\d)\\?\]", lambda lane: lane // 2),
+    (r"u_band_store\.sweep_address\\?\[(\d+)\\?\]", lambda bit: (bit // 8 % 4) // 2),
+    (r"u_sweep_sequencer\.replay_address\\?\[(\d+)\\?\]", lambda bit: (bit // 8 % 4) // 2),
+    (r"u_band_store\.gen_bank\\?\[(\d)\\?\]", lambda bank: (bank % 4) // 2),
+]
+
+
+def endpoint_side(inst):
+    for pattern, side in SIDED_ENDPOINTS:
+        match = re.match(pattern, inst.getName())
+        if match:
+            return side(int(match.group(1)))
+    return None
+
+
+def sequential(inst):
+    master = inst.getMaster()
+    return master.isBlock() or master.getName().startswith(("SDFH", "DFF", "DLL", "ICG"))
+
+
+def reached_endpoints(flops):
+    # forward through the logic of one cycle; scan inputs are left out, since the chains cross the sides
+    seen = set()
+    endpoints = set()
+    nets = [flop.findITerm("QN").getNet() for flop in flops]
+    while nets:
+        net = nets.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            if sequential(inst):
+                if iterm.getMTerm().getName() != "SI":
+                    endpoints.add(inst.getName())
+                continue
+            nets += [item.getNet() for item in inst.getITerms() if item.isOutputSignal()]
+    return endpoints
+
+
+def check_copies(block):
+    faults = []
+    summary = []
+    for name, pattern in COPIES.items():
+        flops = {}
+        for inst in block.getInsts():
+            match = re.match(pattern, inst.getName())
+            if match and sequential(inst):
+                flops[int(match.group(1))] = inst
+        used = [side * COPY_WIDTH + 64 * view + bit for side in range(2) for view in range(2)
+                for bit in range(RECORD_USED)]
+        missing = [index for index in used if index not in flops]
+        if missing:
+            faults.append(f"{name}: {len(missing)} of {len(used)} copy flops of the used fields missing")
+            continue
+        for side in range(2):
+            endpoints = reached_endpoints([flops[index] for index in used if index // COPY_WIDTH == side])
+            sides = [endpoint_side(inst) for inst in map(block.findInst, endpoints)]
+            crossing = sides.count(1 - side)
+            own = sides.count(side)
+            if crossing:
+                faults.append(f"{name} copy {side} reaches {crossing} endpoints of the other side")
+            if not own:
+                faults.append(f"{name} copy {side} reaches no endpoint of its own side")
+            summary.append(f"{name} {side}: {own}")
+    report("record copies", not faults, "; ".join(faults) or
+           "both copies of the replay record and the held beat placed, each reaching only its own side's lanes "
+           "and bank addresses (" + ", ".join(summary) + " endpoints)")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True)
@@ -533,6 +612,7 @@ def main():
     check_layers(db, block, config, limits)
     check_supplies(block)
     check_rails(block)
+    check_copies(block)
 
     failed = results.count(False)
     print(f"{results.count(True)} passed, {failed} failed")

@@ -1,0 +1,27 @@
+# experiment: the 20 worst setup endpoints at the slow corner on the global route
+# the guides file gives no parasitics (GRT-0008), so the stage's database is routed again in the session
+# run from the project root with the flow's Makefile, FLOW_VARIANT=base and the build's WORK_HOME:
+#   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=BUILD/icd_engine RUN_SCRIPT=THIS_FILE \
+#     RUN_LOG_NAME_STEM=grt_paths run
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $file
+  }
+}
+read_db $::env(RESULTS_DIR)/5_1_grt.odb
+read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+
+puts [format "worst setup slow %.2f ps, violations %d" [sta::worst_slack -max -corner slow] \
+  [sta::endpoint_violation_count max]]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  puts [format "%8.2f %-60s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay max -corner slow -format full -fields {fanout cap slew}
