@@ -38,8 +38,11 @@ PLACE_SOURCES = flow/config.mk flow/global_place.tcl flow/scan_stitch.tcl flow/d
 CTS_SOURCES = flow/config.mk flow/pre_cts.tcl flow/cts.tcl constraints/func.sdc
 ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
 FINISH_SOURCES = flow/config.mk flow/final_report.tcl
-FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl
-LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl
+FRESH_TIMING_SOURCES = eco/fresh_timing.tcl eco/corner_timing.tcl eco/load_extracted.tcl constraints/func.sdc \
+  constraints/shift.sdc
+FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl $(FRESH_TIMING_SOURCES)
+LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl \
+  $(FRESH_TIMING_SOURCES)
 
 .PHONY: synth floorplan place cts route finish fix leakage outline picture gds views insertion lef lib netlist spef sdc signoff early \
   check-floorplan test-floorplan scan-shift test-scan xprop vt-report hold-census unit-cells test-unit-cells clean-flow test test-model test-unit test-bench FORCE
@@ -87,12 +90,20 @@ $(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 # the ECO stages time the extracted layout as sign-off does, so hold keeps 2 ps over the 6 ps asked of the block
 ECO_MARGINS = ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=8
 
+# fresh timing
+# each ECO stage's result is timed again in new sessions from its 6_final.odb and SPEF, one mode and corner
+# each, and the stage fails below its ECO margins: setup at the slow corner in func, hold at the fast corner in
+# both modes. A stage that fails loses its 6_final.odb, so that make does not take it as done; 6_1_fill.odb
+# keeps its result.
+FRESH_TIMING = $(ORFS) $(ECO_MARGINS) RUN_SCRIPT=eco/fresh_timing.tcl RUN_LOG_NAME_STEM=6_2_fresh_timing run
+
 $(FIXED)/6_final.odb: $(STAMPS)/fix.sha $(RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/logs/asap7/icd_engine/fix $(BUILD)/reports/asap7/icd_engine/fix
 	$(ORFS_REPAIR) FLOW_VARIANT=fix ECO_SOURCE=$(abspath $(RESULTS)) $(ECO_MARGINS) RUN_SCRIPT=eco/timing_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_0_timing_fix run
 	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
 	cp $(FIXED)/6_1_fill.sdc $(FIXED)/6_final.sdc
+	$(FRESH_TIMING) FLOW_VARIANT=fix TIMING_SOURCE=$(abspath $(FIXED)) || { rm -f $@; exit 1; }
 
 # leakage recovery
 # cells are swapped toward RVT by slack on the repaired database, which keeps every footprint and wire, and the
@@ -104,6 +115,7 @@ $(LEAKAGE)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
 	  RUN_LOG_NAME_STEM=6_0_leakage_recovery run
 	$(ORFS) FLOW_VARIANT=leakage do-6_report do-gds
 	cp $(LEAKAGE)/6_1_fill.sdc $(LEAKAGE)/6_final.sdc
+	$(FRESH_TIMING) FLOW_VARIANT=leakage TIMING_SOURCE=$(abspath $(LEAKAGE)) || { rm -f $@; exit 1; }
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb

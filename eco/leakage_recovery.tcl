@@ -129,33 +129,15 @@ proc twin_master {master flavour} {
   return $twin
 }
 
-# libraries and corners
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach file $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $file
-  }
-}
-
-# routed design
-read_db $::env(BASE_ODB)
-read_sdc $::env(BASE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# parasitics
-# a swap drops the estimated parasitics of the cell's nets but keeps extracted ones, so estimates are made
-# again after every round of swaps
-proc update_parasitics {} {
-  if {$::env(BASE_SPEF) eq ""} {
-    estimate_parasitics -global_routing
-  }
-}
-
-if {$::env(BASE_SPEF) ne ""} {
-  read_spef -corner slow $::env(BASE_SPEF)
-  read_spef -corner fast $::env(BASE_SPEF)
-}
-update_parasitics
+# repaired design
+# it is timed as the fresh timing step times it, from the committed func constraints with scan_en held at 0, so
+# that the slack floor below is sign-off's. Both corners share the session, which this design allows because
+# both clocks enter at ports and neither is divided inside. A swap keeps its nets' extracted parasitics.
+set timing_corners {slow fast}
+set timing_odb $::env(BASE_ODB)
+set timing_spef $::env(BASE_SPEF)
+set timing_sdc constraints/func.sdc
+source [file dirname [info script]]/load_extracted.tcl
 
 # margins in ps
 # sign-off extracts afresh and its setup has been within 25 ps of the flow's last slack, so a swapped cell
@@ -277,7 +259,6 @@ proc swap_pass {cells target_flavour batch_size} {
         error "swapMaster to [$twin getName] failed on [$inst getName]"
       }
     }
-    update_parasitics
 
     set failing [failing_swaps $batch]
     set undone {}
@@ -291,7 +272,6 @@ proc swap_pass {cells target_flavour batch_size} {
       }
       undo_swaps $back
       lappend undone {*}$back
-      update_parasitics
       set failing [failing_swaps $judged]
     }
 
@@ -301,7 +281,6 @@ proc swap_pass {cells target_flavour batch_size} {
     if {$setup < $setup_floor || $hold < $hold_floor || $violations > $limit_violations} {
       set undone $batch
       undo_swaps $batch
-      update_parasitics
     }
     foreach swap $undone {
       lappend rejected [lindex $swap 0]

@@ -26,11 +26,15 @@ foreach inst [$block getInsts] {
 }
 
 # repair
+# pin swaps are left out. The one swap of release 1.0, on NOR2x2 _081858_, cost the path through its other
+# input 11.6 ps at sign-off, which the repair's own timing did not see (runs/clean-run.rst).
 remove_fillers
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_slack repaired
 
 # legalisation
 # unchanged cells are locked, so that only new and resized cells move
