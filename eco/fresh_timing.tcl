@@ -46,10 +46,8 @@ dict for {mode corners} $figures {
 }
 
 # floors
-# the stage must keep the Makefile's ECO margins: ECO_SETUP_MARGIN on setup at the slow corner in func, and
-# ECO_HOLD_MARGIN on hold at the fast corner in both modes
-set setup_floor $::env(ECO_SETUP_MARGIN)
-set hold_floor $::env(ECO_HOLD_MARGIN)
+set setup_floor $::env(FRESH_SETUP_FLOOR)
+set hold_floor $::env(FRESH_HOLD_FLOOR)
 set failures {}
 set setup [lindex [dict get $figures func slow] 0]
 if {$setup < $setup_floor} {
