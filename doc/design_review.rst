@@ -137,3 +137,62 @@ below. Bench runs are named as in the testbench, and flow runs by the stage that
      - engine_control consumes every start toggle at once. A START seen while busy is ignored and sets the sticky
        bit START_IGNORED.
      - Bench registers, with a START while busy (START_IGNORED set, one start, no hang).
+
+Review after release 1.0
+========================
+
+Release 1.0 was read against its clean run's reports and layout picture, and the plan was reviewed for a
+derivative. Findings S1 to S4 come from the release's worst paths and picture, D1 and D2 from the plan's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - Moderate
+     - One replay record register and one held beat feed the coefficient selection of every lane and the row
+       addresses of all eight bank channels. The worst setup path of release 1.0 runs from the record through a
+       BUFx5 with 23 loads and a NOR2x2 with 13 into lane 2, 920 ps after the clock edge, and leaves +3.2 ps.
+     - A copy of each register for each side of the core, loaded at the same edge (D1, D2).
+     - runs/record-copies.rst (worst paths at global route before and after); `make check-floorplan` (record
+       copies) with the fault merged_copies; the release 1.1 clean run.
+   * - S2
+     - Moderate
+     - The timing fix's one pin swap cost the worst path 11.6 ps at sign-off while the stage's own table showed
+       +10.6 ps, because the stage timed its routed result with estimated parasitics.
+     - The timing fix makes no pin swaps, and a fresh timing step times each ECO stage's extracted result, one
+       mode and corner a session, and fails the stage below the block's bars.
+     - The fresh timing tables of the release 1.1 clean run against its sign-off figures
+       (runs/release-1.1.rst).
+   * - S3
+     - Moderate
+     - Each lane is placed in two groups, far apart, and the worst path ends in one of them.
+     - Two lane guides were run and neither goes in (runs/lane-placement.rst). Open.
+     - runs/lane-placement.rst.
+   * - S4
+     - Moderate
+     - The base database's worst path runs from a band store read register into bank 1's write data, the
+       one-cycle flop to macro path of the replay write (R1).
+     - The read registers stay in their channels. The path is repaired by the flow and the timing fix.
+     - The worst paths of the release 1.1 clean run (runs/release-1.1.rst).
+   * - D1
+     - Serious
+     - A register behind the replay record, added to cut its fan-out, makes the lane slices take pair 1's record
+       one cycle late at frame 1 of every replaying sweep, and a delayed accumulate capture takes the odd view
+       after the read register has reloaded.
+     - Copies of the record register, one for each side, each loaded from the column buffer read data at the
+       same edge as the single register. No stage is added.
+     - Bench, bit-exact in all twelve runs on the RTL and the netlists, with the base channel and coefficients
+       changing between neighbouring view pairs (r1_bases, workload).
+   * - D2
+     - Moderate
+     - The record and the held beat also form the row addresses of all eight bank channels, so the far side's
+       channels stay on a cross-die path even with copies at the lanes.
+     - The bank channels of each side take their rows from that side's copy.
+     - `make check-floorplan` (record copies: no copy reaches the other side's bank addresses); worst paths into
+       the bank address pins in runs/release-1.1.rst.
