@@ -172,7 +172,7 @@ derivative. Findings S1 to S4 come from the release's worst paths and picture, D
    * - S3
      - Moderate
      - Each lane is placed in two groups, far apart, and the worst path ends in one of them.
-     - Two lane guides were run and neither goes in (runs/lane-placement.rst). Open.
+     - Three lane guides were run and none goes in (runs/lane-placement.rst). Open.
      - runs/lane-placement.rst.
    * - S4
      - Moderate

@@ -124,15 +124,30 @@ The 853 cells lay in and beside the channels of lanes 0 and 3 and over banks 0, 
 word and the port muxes of two banks into a 10 um channel that is 60% blocked for the hold buffers, and the lanes
 at the core's edges had no room to spill. No global route was reached.
 
+Third attempt
+-------------
+
+The third guide took only each lane's replay part, the slices, the pair sums, replay_rounded and replay_update with
+the unnamed gates that feed only them (about 3,200 cells and 405 um2 a lane), into a box below its pair sized for
+half density (for lane 0, 4.3 to 47.8 um by 72.0 to 90.8 um). The write word stayed with the band store in the
+channel. Global placement diverged:
+
+::
+
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length
+  (Inf or NaN).
+
+No placement was reached, so the guide was not judged.
+
 Outcome
 -------
 
-Neither guide goes into the flow. The first lengthened the worst path by 41 ps and the wire by 16%, and the second
-could not be legalised. Release 1.1 places the lanes unguided, with the record copies. At global route on that
+No guide goes into the flow. The first lengthened the worst path by 41 ps and the wire by 16%, the second could
+not be legalised, and the third diverged in global placement. Release 1.1 places the lanes unguided, with the record copies. At global route on that
 placement the record paths have left the 20 worst endpoints, and the worst path is lane 3's replay_rounded into
 bank 7's write data (-18.4 ps, runs/record-copies.rst), so the split of lane 3 still costs the replay write. The
-lane placement stays open. A guide for the replay part alone (slices, pair sums and replay_rounded, below the
-pair), with the write word left to the channel, is the next step and has not been run.
+lane placement stays open. The divergence of the third guide was not traced, and a guide by placement
+weights or by moving the replay registers after global placement has not been tried.
 
 Not run or not checked: the guides' congestion maps, CTS skew and insertion under a guide, and detailed routing
-of either guide.
+of any guide.
