@@ -11,8 +11,9 @@ Clocks
 The top must derive axi_clk from the source of core_clk by a divide by two, so that axi_clk rises with every second
 rising edge of core_clk and both arrive at the block's pins in phase. The block times every path between the two
 clocks in one core cycle and has no synchronizer, so a phase error at the pins appears directly as setup or hold on
-those paths. Inside the block the axi_clk root is delayed until both clocks have the same mean insertion within 30
-ps at SS, so the top balances the two clock pins to each other and to the insertion below.
+those paths. Inside the block the axi_clk root is delayed at the clock tree step until both clocks have the same
+mean insertion within 30 ps at SS. The routed tree no longer keeps that, so the top must balance each clock pin to
+its own insertion below.
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +22,16 @@ ps at SS, so the top balances the two clock pins to each other and to the insert
      - core_clk mean insertion (ps)
      - axi_clk mean insertion (ps)
    * - SS
-     - 297.6
-     - 319.6
+     - 349.6
+     - 401.3
    * - FF
-     - 183.8
-     - 178.8
+     - 202.5
+     - 223.2
 
-The figures are the mean clock arrival at the registers of the final database of clean run A (commit 936ef23),
-one corner a session, from ``make insertion`` (``flow/views/insertion.tcl``).
+The figures are the mean clock arrival at the registers of the final database of clean run C (commit f7546ba),
+one corner a session, from ``make insertion`` (``flow/views/insertion.tcl``). At the clock tree step the two
+means were 383.1 and 385.9 ps at SS. The tree's hold repair raised axi_clk's, and the extracted wires of the
+routed tree lowered core_clk's.
 
 In scan shift the top must bypass its divider, so that axi_clk runs at the 100 MHz shift clock in phase with
 core_clk. A divided axi_clk would shift the register port's part of a chain on every second edge only.
@@ -36,8 +39,8 @@ core_clk. A divided axi_clk would shift the register port's part of a chain on e
 Hold margin
 -----------
 
-The block's worst hold slack at FF is +10.3 ps in both modes, from sign-off of the final database of clean run A
-(commit 936ef23). Flat timing across the accelerator's top, with both netlists and their parasitics, can read hold
+The block's worst hold slack at FF is +8.26 ps in both modes, from sign-off of the final database of clean run C
+(commit f7546ba). Flat timing across the accelerator's top, with both netlists and their parasitics, can read hold
 inside a block 4 to 6 ps worse than the block timed alone. The block keeps at least 6 ps for that, and the top
 must still check hold flat across the boundary, since no flat timing of the accelerator has been run with this
 block.
@@ -55,10 +58,10 @@ Power
 
 The block's grid is fed at its M9 pins. The specification allows 3% of static drop on each rail for the whole chip,
 and the levels share it, since the drop of the accelerator's grid between the bumps and the block's pins adds to the
-block's own. On the final database of clean run A (commit 936ef23) the block drops 0.52% on VDD (3.62 mV, at
-band bank 0) and 0.59% on VSS (4.16 mV, at a band store read register) from its M9 pins at the workload's power
-(sign-off's IR analysis), so the accelerator's grid must keep its drop between the bumps and the block's pins within
-2.48% on VDD and 2.41% on VSS.
+block's own. On the final database of clean run C (commit f7546ba) the block drops 0.52% on VDD (3.62 mV, at band bank 0) and 0.55% on VSS (3.84 mV, at
+band bank 0) from its M9 pins at
+the workload's power of 85.0 mW (sign-off's IR and power analysis), so the accelerator's grid must keep its
+drop between the bumps and the block's pins within 2.48% on VDD and 2.45% on VSS.
 
 The block's figure is an estimate in one respect. Sign-off adds the power that the specification states for each
 macro (3 mW for each band bank and 4 mW for each column buffer) to the power that the macros' Liberty views give on

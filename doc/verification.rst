@@ -64,7 +64,9 @@ Mutants
 -------
 
 The sign-off tool's mutant draw catches 27 of 30 mutants over all modules and 19 of 20 in control logic
-(sign-off run on the RTL of commit 0530e5f). Four survive, and no legal stimulus can show them:
+(sign-off run on the RTL of commit 0530e5f, and again on the RTL with the record copies of commit d637ff9 with the
+same four kinds of survivor; the beat bit now names the net accumulate_record[47] at column buffer 1). Four
+survive, and no legal stimulus can show them:
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +120,9 @@ The sign-off run of the first full pass (``runs/first-pass.rst``) ran every benc
 the final netlists from three random starts and from all ones, and proved the final netlist equal to the
 synthesised one and to the RTL with scan_en held at 0. The r4_positive run, added after that pass, passes
 on the synthesised netlist and on the netlist of run pass2's timing fix database from the same four starts
-(sign-off gate-level check alone, all twelve runs passed). Sign-off of clean run A (``runs/clean-run.rst``) ran
-the gate-level check on its synthesised netlist and on the netlists of its frozen design and its final database
-(24 of 24 items each) and the equivalence proofs on both. Three scripts of the project cover what the sign-off
+(sign-off gate-level check alone, all twelve runs passed). Sign-off of clean run C (``runs/release-1.1.rst``), on
+the RTL with the record copies, ran the gate-level check on its synthesised netlist and on the netlists of its
+frozen design and its final database (24 of 24 items each) and the equivalence proofs on both (6 of 6). Three scripts of the project cover what the sign-off
 tool does not.
 
 .. list-table::

@@ -188,6 +188,46 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - 0 beyond stock
      - 10,624
      - clean-run.rst
+   * - copies at global route
+     - d637ff9 (d637ff9), NUM_CORES=4
+     - global route
+     - +12.0 (flow's metrics); -18.4 by grt_paths.tcl
+     - not read
+     - not read
+     - none
+     - not run
+     - not read
+     - record-copies.rst
+   * - lane guide 1
+     - c70a1fb with a lane guide (c70a1fb), NUM_CORES=4
+     - global route
+     - -49.4 (func, SS)
+     - -0.70
+     - none, +8.2 at FF
+     - none
+     - not run
+     - not read
+     - lane-placement.rst
+   * - lane guides 2 and 3
+     - d637ff9 with a lane guide (d637ff9)
+     - placement, failed
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - lane-placement.rst
+   * - clean C
+     - f7546ba (d637ff9), fresh clone, NUM_CORES=8
+     - final database after both ECOs, views, sign-off (failed on the record only)
+     - +30.7 (sign-off, SS); +30.1 after the leakage ECO
+     - 0
+     - none, +8.26 at FF on both databases
+     - 0
+     - 0 beyond stock
+     - 10,748
+     - release-1.1.rst
 
 RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
 paragraph declares it.

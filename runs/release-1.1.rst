@@ -1,0 +1,227 @@
+Release 1.1
+===========
+
+Release 1.1 of the ``icd_engine`` block restores the setup margin that release 1.0 lost at its causes. Each side of
+the core keeps its own copy of the replay record and the held coefficient beat (runs/record-copies.rst), and the
+ECO stages time their routed results as sign-off does and make no pin swaps (runs/eco-timing.rst). The lanes are
+placed unguided, since none of three lane guides could be used (runs/lane-placement.rst). The design is still the
+four-lane engine, and release 1.0 stays buildable from its commit.
+
+Clean run C
+-----------
+
+Clean run C was one uninterrupted ``make signoff NUM_CORES=8`` of commit f7546ba, from a fresh clone with
+``build`` linked to a new, empty folder under /var/cache, from 21:13 to 00:30 UTC on 23 and 24 December (3 h 17 min). It built
+every stage, ECO stage and view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - notes
+   * - synthesis
+     - 1.5
+     - 82,977 cells
+   * - floorplan and placement
+     - 12.3
+     - global placement 5.4
+   * - clock tree
+     - 7.0
+     - mean insertion at SS after the root delay: core_clk 383.1 ps, axi_clk 385.9 ps
+   * - global route
+     - 9.1
+     - no overflow
+   * - detailed route
+     - 60.1
+     - 0 violations, 29.2 GB at its peak
+   * - final report and GDS
+     - 6.1
+     -
+   * - timing fix, with its fresh timing
+     - 44
+     - 10 cells changed, 1,966 nets routed again; the incremental route ended with 0 violations
+   * - leakage recovery, with its fresh timing
+     - 19
+     - 13,657 SLVT to RVT, 4,007 SLVT to LVT and 1,565 LVT to RVT
+   * - views
+     - 9
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, insertion
+   * - sign-off, both configurations
+     - 24
+     - one after the other
+
+Sign-off gave SIGNOFF FAIL in both configurations, on the record check alone:
+
+::
+
+  FAIL  record       13 of 16 items passed, 0 s
+          fail setup_slack_ns: 0.030688, recorded as 0.003156 (within 0.02)
+          fail timed_endpoints: 33930, recorded as 33226 (within 665)
+          fail wire_length_um: 5.4769e+05, recorded as 5.3032e+05 (within 1.06e+04)
+  SIGNOFF FAIL icd_engine (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt,
+  levels, faults
+
+The final database's configuration failed the same way, with every other check passed, the frozen check
+included (0 changes to logic, placement, pins and wires):
+
+::
+
+  FAIL  record       13 of 16 items passed, 0 s
+          fail setup_slack_ns: 0.03013, recorded as 0.003331 (within 0.02)
+  SIGNOFF FAIL icd_engine_leakage (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt,
+  levels, faults
+
+The record held release 1.0's figures. Setup moved by 27.5 ps against the 20 ps that the record allows, the copies
+added 704 timed endpoints, and the wire grew by 3.3%. Every other check passed. Every own script passed: the scan shift simulation (8 of 8 chains), the
+four-state simulation, the Vt report, the floorplan and chain check (15 of 15, record copies included) and the
+outline check. ``make signoff`` then exited non-zero, as it must when a sign-off run fails.
+
+Record and release checks
+-------------------------
+
+The record is renewed with ``--record`` from clean run C's databases, each configuration with its own ``--out``,
+and the release checks follow on the same databases.
+
+Stage timing against sign-off
+-----------------------------
+
+Both ECO stages end with a fresh timing table. It agrees with sign-off to the last digit that sign-off prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - stage's own timing after its repair
+     - fresh timing table
+     - sign-off
+   * - timing fix
+     - setup at SS, func
+     - +24.2 ps (before the incremental route)
+     - +30.69 ps
+     - +30.688 ps
+   * - timing fix
+     - hold at FF
+     - +9.2 ps (before the incremental route)
+     - +8.26 ps
+     - +8.26 ps
+   * - leakage recovery
+     - setup at SS, func
+     - +30.1 ps
+     - +30.13 ps
+     - +30.13 ps
+   * - leakage recovery
+     - hold at FF
+     - +8.3 ps
+     - +8.26 ps
+     - +8.26 ps
+
+The timing fix's own figures come before its incremental route, with the global route's estimates on the nets it
+routed again, and read setup 6.5 ps low. The fresh step is the stage's final table.
+
+Worst paths
+-----------
+
+The five worst setup endpoints at SS in func on the frozen design, from the fix stage's fresh timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - startpoint
+     - endpoint
+   * - +30.69
+     - gen_lane[3].u_lane.replay_rounded[5]
+     - u_band_store.gen_bank[3].u_bank.u_ram/wd_in[6]
+   * - +30.97
+     - u_sweep_sequencer.sweep[3]
+     - u_voxel_store.gen_row[8].u_gate.u_icg/ENA
+   * - +33.76
+     - gen_lane[3].u_lane.replay_rounded[5]
+     - u_band_store.gen_bank[3].u_bank.u_ram/wd_in[14]
+   * - +35.34
+     - u_sweep_sequencer.frame[0]
+     - u_band_store.gen_bank[2].u_bank.u_ram/wd_in[0]
+   * - +37.52
+     - u_sweep_sequencer.sweep[3]
+     - u_voxel_store.gen_row[3].u_gate.u_icg/ENA
+
+On the final database the worst five lie within 0.25 ps of each other: u_prior_unit.product_low[18] (+30.13),
+bank 4's write data from u_band_store.read_data[260] (+30.15), u_update_unit.delta[15] (+30.33), a lane 3 slice
+from the east record copy replay_records[168] (+30.34) and lane 0's b_weighted_error[14] (+30.35). The leakage
+recovery swapped toward RVT until its setup floor of 30 ps held.
+
+Release 1.0's frozen design had +3.2 ps, on the replay record into lane 2 (runs/clean-run.rst). Its base
+database, rebuilt here from the release 1.0 flow, had these five worst, all but one into bank 1's write data from
+the band store's read register u_band_store.read_data[71]: +0.35, +1.53, +2.88, +6.24 (lane 0 slice_0[16] from
+the record) and +9.75 ps.
+
+Against release 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup at SS, func, frozen design
+     - +3.2 ps
+     - +30.7 ps
+   * - setup at SS, func, final database
+     - +3.3 ps
+     - +30.1 ps
+   * - setup at SS, shift
+     - +4.56 ns
+     - +4.61 ns
+   * - hold at FF, func and shift
+     - +10.3 ps (frozen design +9.4 ps)
+     - +8.26 ps (frozen design +8.26 ps)
+   * - hold at SS
+     - +28.3 ps
+     - +15.1 ps
+   * - hold cells, final database
+     - 2,728
+     - 2,756
+   * - synthesised cells
+     - 82,195
+     - 82,977
+   * - placed cells, taps excluded
+     - 86,290, 10,624 um2
+     - 86,710, 10,748 um2
+   * - timed endpoints
+     - 33,226
+     - 33,930
+   * - wire length
+     - 530,325 um
+     - 547,687 um
+   * - leakage at TT
+     - 1.33 mW
+     - 1.33 mW (1,334.95 uW, 46.0 uW of it in standard cells); frozen design 1.49 mW
+   * - Vt mix, cells
+     - 2.2% SLVT, 87.8% RVT
+     - 1.1% SLVT, 78.3% RVT (1.0% and 64.2% of area)
+   * - IR drop, VDD and VSS
+     - 0.52% and 0.59%
+     - 0.52% and 0.55%
+   * - power on the workload at TT
+     - 84.2 mW
+     - 85.0 mW, 60.4 mW of it in the macros (frozen design 85.8 mW)
+   * - clock insertion at SS, core_clk and axi_clk
+     - 297.6 and 319.6 ps
+     - 349.6 and 401.3 ps
+
+Open
+----
+
+- The lanes are still placed in two groups each, and the worst paths end at the replay's write data of the lanes
+  that are split (runs/lane-placement.rst).
+- axi_clk's mean insertion at SS is 51.7 ps after core_clk's on the final database, against 2.8 ps when the
+  clock tree step set the root delay (383.1 and 385.9 ps). The tree's hold repair then raised axi_clk's to
+  406.6 ps, and the routed, extracted tree gives core_clk 349.6 ps. The plan's 30 ps holds at the tree step only.
+  Every path between the clocks passes sign-off, and the views give each clock's insertion to the top
+  (doc/integration.rst).
+- The Makefile's stage stamps hash the flow's command line, NUM_CORES included, so a build made with another
+  thread count is built again from synthesis.
+- Setup and hold through the SRAMs rest on their typical-only views, and power and IR on the stated macro power.

@@ -9,72 +9,69 @@ subtracts each step's projection from the band. It is hardened as one flat ASAP7
 
 ![Final layout: bank pairs along the north edge, column buffers in the middle, cells coloured by unit](runs/final.png)
 
-The picture is the final database of clean run A, after its leakage recovery ECO (`runs/clean-run.rst`): macros
+The picture is the final database of clean run C, after its leakage recovery ECO (`runs/release-1.1.rst`): macros
 in dark grey, and each cell in its unit's colour, by name for registers and by connection for the flat logic.
 Inserted buffers, the clock tree, logic shared between units and taps are light grey.
 
 ## Targets and results
 
-Every figure comes from clean run A (commit 936ef23) and equals clean run B's (commit c9531e3, the same flow
-inputs and the same databases): `make signoff NUM_CORES=8` in a fresh clone with an empty build folder
-(`runs/clean-run.rst`). The final database is the one
-after the leakage recovery ECO (configuration `icd_engine_leakage`); the frozen design is the routed database after
-the timing fix (configuration `icd_engine`).
+Every figure comes from clean run C, one `make signoff NUM_CORES=8` of commit f7546ba in a fresh clone with an
+empty build folder (`runs/release-1.1.rst`). The final database is the one after the leakage recovery ECO
+(configuration `icd_engine_leakage`); the frozen design is the routed database after the timing fix (configuration
+`icd_engine`).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | super-voxel rate | at most 40,000 cycles | 28,904 cycles | sign-off bench, test=workload |
 | step path | at most 40 cycles | 34 cycles, worst over every run | sign-off bench, every run |
 | arithmetic | bit-exact against the model | bit-exact in all twelve runs, on the RTL and the netlists | sign-off bench and gatesim |
-| setup at SS, 1.0 GHz | slack not negative | +3.3 ps in func (frozen design +3.2 ps); +4.56 ns in shift | sign-off, both configurations |
-| hold at SS and FF | slack not negative; the block keeps 6 ps at FF for the top | +10.3 ps at FF in both modes (frozen design +9.4 ps); +28.3 ps at SS | sign-off, both configurations |
-| static IR drop | at most 3% per rail | 0.52% on VDD, 0.59% on VSS, fed at the M9 pins (an estimate) | sign-off, final database |
-| power | none | 84.2 mW on the workload at TT, 60.4 mW of it in the macros (an estimate) | sign-off, final database |
-| leakage at TT | goal at most 1.40 mW | 1.33 mW, 41.2 uW of it in standard cells; frozen design 1.51 mW | sign-off goal; `make vt-report` |
-| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 2.2% SLVT and 87.8% RVT of cells, 1.9% and 80.3% of area | `make vt-report` (`runs/generated-vt-report.tsv`) |
+| setup at SS, 1.0 GHz | slack not negative | +30.1 ps in func (frozen design +30.7 ps); +4.61 ns in shift | sign-off, both configurations |
+| hold at SS and FF | slack not negative; the block keeps 6 ps at FF for the top | +8.26 ps at FF in both modes, on both databases; +15.4 ps at SS | sign-off, both configurations |
+| static IR drop | at most 3% per rail | 0.52% on VDD, 0.55% on VSS, fed at the M9 pins (an estimate) | sign-off, final database |
+| power | none | 85.0 mW on the workload at TT, 60.4 mW of it in the macros (an estimate) | sign-off, final database |
+| leakage at TT | goal at most 1.40 mW | 1.33 mW, 46.0 uW of it in standard cells; frozen design 1.49 mW | sign-off goal; `make vt-report` |
+| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 1.1% SLVT and 78.3% RVT of cells, 1.0% and 64.2% of area | `make vt-report` |
 | die | goal at most 39,416 um2 | 39,415 um2, 276.48 by 142.56 um | sign-off goal |
 | DRC, LVS, antennas | clean | no judged marker; LVS clean (metal traced to the cells' pins, no device extraction); the kit has no antenna rules | sign-off, both configurations |
 | frozen design | the leakage ECO changes only threshold flavours | 0 changes to logic, placement, pins, pin order, outline, clock tree and every wire and via layer | sign-off, `icd_engine_leakage` |
-| cells | about 50,000 planned, 100,000 in the specification's limits | 82,195 synthesised, 86,290 placed (taps excluded), 2,728 of them hold cells | sign-off; `make hold-census` |
+| cells | about 50,000 planned, 100,000 in the specification's limits | 82,977 synthesised, 86,710 placed (taps excluded), 2,756 of them hold cells | sign-off; `make hold-census` |
 
 Setup and hold of paths through the SRAMs rest on their typical-only timing views, and the power and IR figures on
 the macro power that the specification states: sign-off marks these figures as estimates.
 
 ## Status
 
-The block is signed off, and release 1.0 is declared at commit c9531e3 (`runs/release-1.0.rst`). Clean run B, one
-uninterrupted `make signoff NUM_CORES=8` of c9531e3 from a fresh clone and an empty build folder, gave SIGNOFF PASS
-for both configurations, `icd_engine` (29 checks passed) and `icd_engine_leakage` (30), with the record check, and
-every own script passed: the scan shift simulation (8 of 8 chains), the four-state simulation, the Vt report, the
-floorplan and chain check and the outline check. Its databases equal clean run A's DEF for DEF, so the figures
-above are run B's too. `signoff run ... --release` passed for both configurations on those databases. Clean run
-A's own `make signoff` had failed on the stale record, on memory with the two sign-off runs side by side, and on a
-missing variable in the outline target; 4d4931f and c9531e3 fixed these (`runs/clean-run.rst`).
+Release 1.1 adds a copy of the replay record and of the held coefficient beat for each side of the core
+(`runs/record-copies.rst`) and ECO stages that time their routed results as sign-off does, with no pin swaps in the
+timing fix (`runs/eco-timing.rst`). Setup at SS rose from +3.2 to +30.7 ps on the frozen design and from +3.3 to
++30.1 ps on the final database, above the 15 ps that release 1.1 aims at. Hold at FF is +8.26 ps with 2,756 hold
+cells, within the aims of 6 ps and 3,000 cells. Each ECO stage's fresh timing table equals sign-off's setup at SS
+and hold at FF.
 
-Closed in this pass: the outline is fixed at the goal in flow/config.mk; the grid feeds every cell rail by
-construction, with no rail fix stage (IR on VSS 0.59%, where pass2's base read 3.74%); hold at FF is +10.3 ps with
-2,728 hold cells, against +3.4 ps with 8,094 in pass2 (`runs/hold-correlation.rst`); the leakage recovery is an ECO
-with its own configuration and frozen check; the hand-off views are built and read back, with integration notes in
-`doc/integration.rst`.
+Clean run C of commit f7546ba built every stage and view and passed every own script, and sign-off passed every
+check in both configurations except the record, which held release 1.0's figures (`runs/release-1.1.rst`). Release
+1.1 is not declared yet: the record is renewed from clean run C's databases and the release checks follow.
 
 Open:
 
-- Setup at SS is +3.2 ps on the frozen design, below the +13.6 ps of pass2 that this pass aimed to keep. The worst
-  path is the sweep sequencer's replay record fanning out to the lanes' slice logic: it had +14.6 ps on the base
-  database, and the timing fix's one pin swap, made for another endpoint, cost it 11.6 ps (`runs/clean-run.rst`,
-  section Setup at SS).
+- Each lane is still placed in two groups. Three lane guides were run and none could be used: the first
+  lengthened the worst path by 41 ps, the second could not be legalised and the third diverged in global placement
+  (`runs/lane-placement.rst`). The worst path of the frozen design runs from lane 3's rounded projection into
+  bank 3's write data.
+- axi_clk's mean insertion at SS is 51.7 ps after core_clk's on the final database, though the clock tree step
+  matched them within 3 ps. Every path between the clocks passes sign-off (`doc/integration.rst`).
 - The SRAMs have typical timing views only, and their power is the stated figure: the figures above that rest on
   them are estimates.
 - No flat timing of the accelerator's top has been run with this block (`doc/integration.rst`, Hold margin).
-- The cell count is 73% over the plan's estimate of 50,000, mostly in the split multipliers, the faster adders of
-  the classic mapper and the repair buffers, and lies within the specification's limit of 100,000
+- The cell count is 73% over the plan's estimate of 50,000 and lies within the specification's limit of 100,000
   (`runs/synthesis-trial.rst`).
 - Four mutants of sign-off's draw survive, three of 30 over all modules and one of 20 in control logic; the
-  reasons are in `doc/verification.rst`.
+  reasons are in `doc/verification.rst`. The bench is locked, so no survivor has a new test.
+- The Makefile's stage stamps hash the flow's command line, NUM_CORES included, so a build folder made with
+  another thread count is built again from synthesis.
 
-RTL freeze is declared at commit 0530e5f, the RTL of every run since the first placement (`runs/runs.rst`). From
-here on every RTL change needs a reason from a report, a review or a failing test, and CI runs coverage as well as
-the bench and mutants.
+RTL changed after the freeze of commit 0530e5f once, in d637ff9 (the record copies), for the worst-path report of
+release 1.0's clean run. Release 1.0 stays buildable from commit c9531e3 (`runs/release-1.0.rst`).
 
 ## Tools
 
@@ -97,11 +94,12 @@ picture.
     make unit-cells    # cells by unit on the frozen synthesis, the placed design and the final database
     make picture       # runs/final.png from the final database
 
-`make test` is what CI runs (`.ci/run`). In a clean clone of commit ed1b1ca with NUM_CORES=6 and an empty HOME it
-passed in 18 minutes, most of them in synthesis, placement and the mutants, while clean run B used the other
+`make test` is what CI runs (`.ci/run`). In a clean clone of commit 21115f3 with NUM_CORES=6 and an empty HOME it
+passed in 25 minutes, most of them in synthesis, placement and the mutants, while clean run C used 8 of the 15
 cores. A stage of the flow runs again only when the content of its sources changes. `build/` is a scratch folder
-and is not kept in the repository. In clean run A, on 8 threads, the flow to GDS took 70 minutes, the ECO stages
-64, the views 10 and sign-off with the own scripts 14; its memory peaked in detailed routing, at about 30 GB.
+and is not kept in the repository. In clean run C, on 8 threads, the flow to GDS took 97 minutes (60 of them in
+detailed routing), the ECO stages 63, the views 9 and sign-off with the own scripts about 30; its memory peaked in
+detailed routing, at 29.2 GB.
 
 ## Layout of the repository
 
