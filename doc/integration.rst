@@ -58,10 +58,10 @@ Power
 
 The block's grid is fed at its M9 pins. The specification allows 3% of static drop on each rail for the whole chip,
 and the levels share it, since the drop of the accelerator's grid between the bumps and the block's pins adds to the
-block's own. On the final database of clean run C (commit f7546ba) the block drops 0.52% on VDD (3.62 mV, at band bank 0) and 0.55% on VSS (3.84 mV, at
-band bank 0) from its M9 pins at
-the workload's power of 85.0 mW (sign-off's IR and power analysis), so the accelerator's grid must keep its
-drop between the bumps and the block's pins within 2.48% on VDD and 2.45% on VSS.
+block's own. On the final database of clean run C (commit f7546ba) the block drops 0.52% on VDD (3.62 mV) and
+0.55% on VSS (3.84 mV), both at band bank 0, from its M9 pins at the workload's power of 85.0 mW (sign-off's IR
+and power analysis), so the accelerator's grid must keep its drop between the bumps and the block's pins within
+2.48% on VDD and 2.45% on VSS.
 
 The block's figure is an estimate in one respect. Sign-off adds the power that the specification states for each
 macro (3 mW for each band bank and 4 mW for each column buffer) to the power that the macros' Liberty views give on
