@@ -80,8 +80,15 @@ outline check. ``make signoff`` then exited non-zero, as it must when a sign-off
 Record and release checks
 -------------------------
 
-The record is renewed with ``--record`` from clean run C's databases, each configuration with its own ``--out``,
-and the release checks follow on the same databases.
+The record was renewed from clean run C's databases, in its clone, one configuration after the other::
+
+    signoff run signoff/icd_engine.toml --record --out /var/cache/simpsonite-record11/icd_engine
+    signoff run signoff/icd_engine_leakage.toml --record --out /var/cache/simpsonite-record11/icd_engine_leakage
+
+Both gave SIGNOFF PASS with the record check not applicable (``14 figures were written to runs/signoff.csv, not
+compared``): icd_engine 28 checks passed in 12.5 minutes at 10.2 GB, icd_engine_leakage 29 in 13.6 minutes.
+
+@RELEASE@
 
 Stage timing against sign-off
 -----------------------------
