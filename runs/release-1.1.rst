@@ -88,7 +88,34 @@ The record was renewed from clean run C's databases, in its clone, one configura
 Both gave SIGNOFF PASS with the record check not applicable (``14 figures were written to runs/signoff.csv, not
 compared``): icd_engine 28 checks passed in 12.5 minutes at 10.2 GB, icd_engine_leakage 29 in 13.6 minutes.
 
-@RELEASE@
+The release checks ran in the same clone, updated to the record's commit ecbcf51, on the same databases, each
+with its own ``--out``, one after the other::
+
+    signoff run signoff/icd_engine.toml --release --out /var/cache/simpsonite-release11/icd_engine
+    signoff run signoff/icd_engine_leakage.toml --release --out /var/cache/simpsonite-release11/icd_engine_leakage
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - database
+     - verdict
+     - time, peak memory
+   * - icd_engine
+     - frozen design, after the timing fix
+     - ``SIGNOFF PASS icd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 11.2 min, 10.2 GB
+   * - icd_engine_leakage
+     - final database, after the leakage recovery
+     - ``SIGNOFF PASS icd_engine_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - 14.2 min, 10.2 GB
+
+In both, the record check compared the run's figures with the renewed ``runs/signoff.csv`` and passed (16 of 16
+items), and the leakage configuration's frozen check passed (25 of 25 items). The checks that are not applicable
+are those of release 1.0, for the same reasons (runs/release-1.0.rst).
+
+``make signoff NUM_CORES=8`` of ecbcf51 then ran in the same clone over clean run C's build folder, where no
+stage was out of date, so it made the views and ran both sign-off configurations and the own scripts again.
 
 Stage timing against sign-off
 -----------------------------

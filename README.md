@@ -111,7 +111,7 @@ detailed routing, at 29.2 GB.
 | `tests/` | generated test cases, unit benches, four-state simulation, bad inputs of the floorplan and scan checks |
 | `constraints/` | SDC for the modes func and shift |
 | `flow/` | flow settings and stage hooks, floorplan and pin scripts, hand-off view scripts |
-| `eco/` | timing fix and leakage recovery on the routed database |
+| `eco/` | timing fix and leakage recovery on the routed database, and the fresh timing of each |
 | `scripts/` | floorplan and chain check, scan shift simulation, Vt report, layout picture |
 | `signoff/` | sign-off configuration, with the specification's locked limits |
 | `doc/` | specification, interface, integration notes, design review, verification |
