@@ -48,9 +48,13 @@ timing fix (`runs/eco-timing.rst`). Setup at SS rose from +3.2 to +30.7 ps on th
 cells, within the aims of 6 ps and 3,000 cells. Each ECO stage's fresh timing table equals sign-off's setup at SS
 and hold at FF.
 
-Clean run C of commit f7546ba built every stage and view and passed every own script, and sign-off passed every
-check in both configurations except the record, which held release 1.0's figures (`runs/release-1.1.rst`). Release
-1.1 is not declared yet: the record is renewed from clean run C's databases and the release checks follow.
+Release 1.1 is declared at commit ecbcf51 (`runs/release-1.1.rst`). Clean run C, one uninterrupted `make signoff
+NUM_CORES=8` of f7546ba from a fresh clone and an empty build folder, built every stage and view and passed every
+own script. Sign-off passed every check in both configurations except the record, which held release 1.0's
+figures. The record was renewed from clean run C's databases (ecbcf51, the same flow inputs), and `signoff run ...
+--release` then passed for both configurations, `icd_engine` (29 checks passed) and `icd_engine_leakage` (30).
+`make signoff` of ecbcf51 over clean run C's build folder passed as well. No run of ecbcf51 itself from an empty
+build folder has been made, so the release rests on clean run C's build of the same flow inputs.
 
 Open:
 
