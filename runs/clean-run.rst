@@ -184,7 +184,7 @@ The VSS drop's worst point moved from the rail at y = 45.36 um (3.74% on pass2's
 (67.8, 124.2) um, a band store read register; VDD's worst point is 3.62 mV at band bank 0. The grid now feeds
 every rail by construction (``flow/pdn.tcl``), and no rail fix stage runs.
 
-``runs/generated-vt-report.tsv`` is the output of ``make vt-report`` on run A's final database, committed as
+``runs/generated-vt-report.tsv`` then held the output of ``make vt-report`` on run A's final database, committed as
 generated. ``runs/final.png`` is ``make picture`` on the same database.
 
 Setup at SS

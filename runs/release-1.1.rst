@@ -252,6 +252,10 @@ Against release 1.0
      - 297.6 and 319.6 ps
      - 349.6 and 401.3 ps
 
+``runs/generated-vt-report.tsv`` is the output of ``make vt-report`` (``scripts/vt_report.py``) on clean run C's
+final database, committed as generated, and ``runs/final.png`` was drawn from the same database by ``make
+picture``'s two scripts.
+
 Open
 ----
 

@@ -30,7 +30,7 @@ empty build folder (`runs/release-1.1.rst`). The final database is the one after
 | static IR drop | at most 3% per rail | 0.52% on VDD, 0.55% on VSS, fed at the M9 pins (an estimate) | sign-off, final database |
 | power | none | 85.0 mW on the workload at TT, 60.4 mW of it in the macros (an estimate) | sign-off, final database |
 | leakage at TT | goal at most 1.40 mW | 1.33 mW, 46.0 uW of it in standard cells; frozen design 1.49 mW | sign-off goal; `make vt-report` |
-| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 1.1% SLVT and 78.3% RVT of cells, 1.0% and 64.2% of area | `make vt-report` |
+| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 1.1% SLVT and 78.3% RVT of cells, 1.0% and 64.2% of area | `make vt-report` (`runs/generated-vt-report.tsv`) |
 | die | goal at most 39,416 um2 | 39,415 um2, 276.48 by 142.56 um | sign-off goal |
 | DRC, LVS, antennas | clean | no judged marker; LVS clean (metal traced to the cells' pins, no device extraction); the kit has no antenna rules | sign-off, both configurations |
 | frozen design | the leakage ECO changes only threshold flavours | 0 changes to logic, placement, pins, pin order, outline, clock tree and every wire and via layer | sign-off, `icd_engine_leakage` |
