@@ -185,7 +185,7 @@ The VSS drop's worst point moved from the rail at y = 45.36 um (3.74% on pass2's
 every rail by construction (``flow/pdn.tcl``), and no rail fix stage runs.
 
 ``runs/generated-vt-report.tsv`` then held the output of ``make vt-report`` on run A's final database, committed as
-generated. ``runs/final.png`` is ``make picture`` on the same database.
+generated, and ``runs/final.png`` was ``make picture`` on the same database; both now come from clean run C.
 
 Setup at SS
 ~~~~~~~~~~~
