@@ -28,10 +28,10 @@ its own insertion below.
      - 202.5
      - 223.2
 
-The figures are the mean clock arrival at the registers of the final database of clean run C (commit f7546ba),
-one corner a session, from ``make insertion`` (``flow/views/insertion.tcl``). At the clock tree step the two
-means were 383.1 and 385.9 ps at SS. The tree's hold repair raised axi_clk's, and the extracted wires of the
-routed tree lowered core_clk's.
+The figures are the mean clock arrival at the registers of the final database of clean run E (commit b55af11), one
+corner a session, from ``make insertion`` (``flow/views/insertion.tcl``); clean run C (f7546ba) gave the same. At
+the clock tree step the two means were 383.1 and 385.9 ps at SS. The tree's hold repair raised axi_clk's, and the
+extracted wires of the routed tree lowered core_clk's.
 
 In scan shift the top must bypass its divider, so that axi_clk runs at the 100 MHz shift clock in phase with
 core_clk. A divided axi_clk would shift the register port's part of a chain on every second edge only.
@@ -39,11 +39,11 @@ core_clk. A divided axi_clk would shift the register port's part of a chain on e
 Hold margin
 -----------
 
-The block's worst hold slack at FF is +8.26 ps in both modes, from sign-off of the final database of clean run C
-(commit f7546ba). Flat timing across the accelerator's top, with both netlists and their parasitics, can read hold
-inside a block 4 to 6 ps worse than the block timed alone. The block keeps at least 6 ps for that, and the top
-must still check hold flat across the boundary, since no flat timing of the accelerator has been run with this
-block.
+The block's worst hold slack at FF is +8.26 ps in both modes, from sign-off of the final database of clean run E
+(commit b55af11), as in clean run C. Flat timing across the accelerator's top, with both netlists and their
+parasitics, can read hold inside a block 4 to 6 ps worse than the block timed alone. The block keeps at least 6 ps
+for that, and the top must still check hold flat across the boundary, since no flat timing of the accelerator has
+been run with this block.
 
 Resets
 ------
@@ -58,7 +58,7 @@ Power
 
 The block's grid is fed at its M9 pins. The specification allows 3% of static drop on each rail for the whole chip,
 and the levels share it, since the drop of the accelerator's grid between the bumps and the block's pins adds to the
-block's own. On the final database of clean run C (commit f7546ba) the block drops 0.52% on VDD (3.62 mV) and
+block's own. On the final database of clean run E (commit b55af11) the block drops 0.52% on VDD (3.62 mV) and
 0.55% on VSS (3.84 mV), both at band bank 0, from its M9 pins at the workload's power of 85.0 mW (sign-off's IR
 and power analysis), so the accelerator's grid must keep its drop between the bumps and the block's pins within
 2.48% on VDD and 2.45% on VSS.

@@ -116,14 +116,14 @@ super-voxels 0 and 2. The r4_saturation run passes on all three.
 Gate level and layout
 ---------------------
 
-The sign-off run of the first full pass (``runs/first-pass.rst``) ran every bench run on the synthesised and
-the final netlists from three random starts and from all ones, and proved the final netlist equal to the
-synthesised one and to the RTL with scan_en held at 0. The r4_positive run, added after that pass, passes
-on the synthesised netlist and on the netlist of run pass2's timing fix database from the same four starts
-(sign-off gate-level check alone, all twelve runs passed). Sign-off of clean run C (``runs/release-1.1.rst``), on
-the RTL with the record copies, ran the gate-level check on its synthesised netlist and on the netlists of its
-frozen design and its final database (24 of 24 items each) and the equivalence proofs on both (6 of 6). Three scripts of the project cover what the sign-off
-tool does not.
+The sign-off run of the first full pass (``runs/first-pass.rst``) ran every bench run on the synthesised and the
+final netlists from three random starts and from all ones, and proved the final netlist equal to the synthesised
+one and to the RTL with scan_en held at 0. The r4_positive run, added after that pass, passes on the synthesised
+netlist and on the netlist of run pass2's timing fix database from the same four starts (sign-off gate-level check
+alone, all twelve runs passed). Sign-off of clean runs C and E (``runs/release-1.1.rst``), on the RTL with the
+record copies, ran the gate-level check on the synthesised netlist and on the netlists of the frozen design and the
+final database (24 of 24 items each) and the equivalence proofs on both (6 of 6). Three scripts of the project
+cover what the sign-off tool does not.
 
 .. list-table::
    :header-rows: 1

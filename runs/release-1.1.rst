@@ -119,9 +119,95 @@ stage was out of date, so it made the views and ran both sign-off configurations
 01:25 to 02:05. It exited 0: SIGNOFF PASS for icd_engine (29 checks passed) and icd_engine_leakage (30), the
 record check included, and every own script passed.
 
-Release 1.1 is declared at commit ecbcf51. One condition is met only in part. The one uninterrupted ``make
-signoff`` from an empty build folder was made of f7546ba, whose flow inputs ecbcf51 keeps unchanged, and it failed
-on the stale record alone. No such run of ecbcf51 itself has been made, because it takes more than three hours.
+That left one condition met only in part. The one uninterrupted ``make signoff`` from an empty build folder was
+made of f7546ba, whose flow inputs ecbcf51 keeps unchanged, and it failed on the stale record alone. Clean run E
+meets it.
+
+Clean runs D and E
+------------------
+
+Clean run D was ``make signoff NUM_CORES=8`` of commit b55af11, from a fresh clone with an empty build folder,
+from 02:42 to 06:20 UTC on 24 December. It exited 0 with SIGNOFF PASS in both configurations, the record check
+16 of 16 in both, and every own script passed, with the figures of clean run C. The machine was then replaced
+while run D's record run was under way, and its build folder and logs went with it before any of them was
+committed. Nothing of run D is kept but these verdicts, and the release does not rest on it.
+
+Clean run E was the same command of b55af11 on the new machine, from a fresh clone with ``build`` linked to a new,
+empty folder under /var/cache, from 06:50 to 09:31 UTC on 24 December (2 h 41 min). Nothing else ran in that
+clone until ``make signoff`` had ended. A CI run (``.ci/run`` of b55af11, 6 threads, empty HOME) in another clone
+used 6 of the other cores during its first 20 minutes and passed in 1,226 s. Stage times come from the
+modification times of the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - notes
+   * - synthesis
+     - 1.7
+     - 82,977 cells
+   * - floorplan and placement
+     - 11.4
+     - global placement 5.0
+   * - clock tree
+     - 6.5
+     -
+   * - global route
+     - 8.6
+     - no overflow
+   * - detailed route
+     - 45.5
+     - 0 violations, 28.7 GB at its peak
+   * - final report and GDS
+     - 5.0
+     -
+   * - timing fix, with its fresh timing
+     - 37.5
+     - 10 cells changed, 1,966 nets routed again; the incremental route ended with 0 violations after 24.4
+       minutes, 30.8 GB at its peak, the run's highest
+   * - leakage recovery, with its fresh timing
+     - 15.0
+     - 13,657 SLVT to RVT, 4,007 SLVT to LVT and 1,565 LVT to RVT
+   * - views
+     - 7.1
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes, insertion
+   * - sign-off, both configurations
+     - 20.2
+     - one after the other, 10.0 and 10.2 minutes
+   * - own scripts
+     - 2.6
+     - scan shift, four-state simulation, Vt report, floorplan and chain check, outline
+
+``make signoff`` exited 0. Its verdicts::
+
+    signoff icd_engine exit 0
+    signoff icd_engine_leakage exit 0
+    scan-shift exit 0
+    xprop exit 0
+    vt-report exit 0
+    check-floorplan exit 0
+    outline exit 0
+
+    SIGNOFF PASS icd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS icd_engine_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check passed 16 of 16 items in both configurations, against the record renewed from clean run C, and
+the leakage configuration's frozen check passed 25 of 25. Sign-off's figures lines::
+
+    icd_engine: bench_sv_cycles=28904 bench_update_latency=34 synth_cells=82977 die_area_um2=39415
+      core_area_um2=35869 cell_area_um2=10748 wire_length_um=5.4769e+05 power_mw=85.765 period_ns=1
+      setup_slack_ns=0.030688 hold_slack_ns=0.00826 timed_endpoints=33930 exceptions=2 excepted_endpoints=0
+    icd_engine_leakage: the same, except power_mw=85.011 and setup_slack_ns=0.03013
+
+Each figure equals clean run C's to the last digit that sign-off prints, and both ECO stages' fresh timing tables
+equal clean run C's to the hundredth of a picosecond (timing fix: func +30.69 ps at SS and +8.26 ps of hold at FF;
+leakage recovery: +30.13 and +8.26 ps). ``make vt-report`` on run E's final database gave a file equal, byte for
+byte, to ``runs/generated-vt-report.tsv``, and ``make picture``'s two scripts on it drew a picture equal, byte
+for byte, to ``runs/final.png``.
+
+The record and release runs on clean run E's databases had not ended when this section was written: until they
+pass, release 1.1 stays declared at ecbcf51 on clean run C.
 
 Stage timing against sign-off
 -----------------------------

@@ -228,6 +228,26 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - 0 beyond stock
      - 10,748
      - release-1.1.rst
+   * - clean D
+     - b55af11 (d637ff9), fresh clone, NUM_CORES=8
+     - final database after both ECOs, views, sign-off (passed, record included); its logs were lost with the machine
+     - +30.7 (sign-off, SS); +30.1 after the leakage ECO
+     - 0
+     - none, +8.26 at FF on both databases
+     - 0
+     - 0 beyond stock
+     - 10,748
+     - release-1.1.rst
+   * - clean E
+     - b55af11 (d637ff9), fresh clone, NUM_CORES=8
+     - final database after both ECOs, views, sign-off (passed, record included)
+     - +30.7 (sign-off, SS); +30.1 after the leakage ECO
+     - 0
+     - none, +8.26 at FF on both databases
+     - 0
+     - 0 beyond stock
+     - 10,748
+     - release-1.1.rst
 
 RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
 paragraph declares it.

@@ -9,14 +9,15 @@ subtracts each step's projection from the band. It is hardened as one flat ASAP7
 
 ![Final layout: bank pairs along the north edge, column buffers in the middle, cells coloured by unit](runs/final.png)
 
-The picture is the final database of clean run C, after its leakage recovery ECO (`runs/release-1.1.rst`): macros
+The picture is the final database of clean run E, after its leakage recovery ECO (`runs/release-1.1.rst`): macros
 in dark grey, and each cell in its unit's colour, by name for registers and by connection for the flat logic.
 Inserted buffers, the clock tree, logic shared between units and taps are light grey.
 
 ## Targets and results
 
-Every figure comes from clean run C, one `make signoff NUM_CORES=8` of commit f7546ba in a fresh clone with an
-empty build folder (`runs/release-1.1.rst`). The final database is the one after the leakage recovery ECO
+Every figure comes from clean run E, one `make signoff NUM_CORES=8` of commit b55af11 in a fresh clone with an
+empty build folder (`runs/release-1.1.rst`), and equals clean run C's (commit f7546ba, the same flow inputs) to the
+last digit that sign-off prints. The final database is the one after the leakage recovery ECO
 (configuration `icd_engine_leakage`); the frozen design is the routed database after the timing fix (configuration
 `icd_engine`).
 
@@ -48,13 +49,11 @@ timing fix (`runs/eco-timing.rst`). Setup at SS rose from +3.2 to +30.7 ps on th
 cells, within the aims of 6 ps and 3,000 cells. Each ECO stage's fresh timing table equals sign-off's setup at SS
 and hold at FF.
 
-Release 1.1 is declared at commit ecbcf51 (`runs/release-1.1.rst`). Clean run C, one uninterrupted `make signoff
-NUM_CORES=8` of f7546ba from a fresh clone and an empty build folder, built every stage and view and passed every
-own script. Sign-off passed every check in both configurations except the record, which held release 1.0's
-figures. The record was renewed from clean run C's databases (ecbcf51, the same flow inputs), and `signoff run ...
---release` then passed for both configurations, `icd_engine` (29 checks passed) and `icd_engine_leakage` (30).
-`make signoff` of ecbcf51 over clean run C's build folder passed as well. No run of ecbcf51 itself from an empty
-build folder has been made, so the release rests on clean run C's build of the same flow inputs.
+Release 1.1 is declared at commit ecbcf51, on clean run C (`runs/release-1.1.rst`), and is to be declared at
+b55af11 once `--record` and `--release` pass on clean run E's databases. Clean run E, one uninterrupted `make signoff
+NUM_CORES=8` of b55af11 from a fresh clone and an empty build folder, built every stage, ECO stage and view, gave
+SIGNOFF PASS for `icd_engine` (29 checks passed) and `icd_engine_leakage` (30), the record check included, and
+passed every own script.
 
 Open:
 
@@ -98,12 +97,13 @@ picture.
     make unit-cells    # cells by unit on the frozen synthesis, the placed design and the final database
     make picture       # runs/final.png from the final database
 
-`make test` is what CI runs (`.ci/run`). In a clean clone of commit 21115f3 with NUM_CORES=6 and an empty HOME it
-passed in 25 minutes, most of them in synthesis, placement and the mutants, while clean run C used 8 of the 15
-cores. A stage of the flow runs again only when the content of its sources changes. `build/` is a scratch folder
-and is not kept in the repository. In clean run C, on 8 threads, the flow to GDS took 97 minutes (60 of them in
-detailed routing), the ECO stages 63, the views 9 and sign-off with the own scripts about 30; its memory peaked in
-detailed routing, at 29.2 GB.
+`make test` is what CI runs (`.ci/run`). In a clean clone of commit b55af11 with NUM_CORES=6 and an empty HOME it
+passed in 1,226 s (20.4 minutes), most of them in synthesis, placement and the mutants, while clean run E used 8 of
+the 15 cores. A stage of the flow runs again only when the content of its sources changes. `build/` is a scratch
+folder and is not kept in the repository. In clean run E, on 8 threads, the whole `make signoff` took 2 h 41 min:
+the flow to GDS 79 minutes (46 of them in detailed routing), the ECO stages 53, the views 7 and sign-off with the
+own scripts 23. Its memory peaked at 30.8 GB in the timing fix's incremental route, and at 28.7 GB in detailed
+routing. Clean run C took 3 h 17 min on another machine of the same size.
 
 ## Layout of the repository
 
