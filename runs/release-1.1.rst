@@ -206,8 +206,40 @@ leakage recovery: +30.13 and +8.26 ps). ``make vt-report`` on run E's final data
 byte, to ``runs/generated-vt-report.tsv``, and ``make picture``'s two scripts on it drew a picture equal, byte
 for byte, to ``runs/final.png``.
 
-The record and release runs on clean run E's databases had not ended when this section was written: until they
-pass, release 1.1 stays declared at ecbcf51 on clean run C.
+The record was then renewed from clean run E's databases and the release checks run on them, in run E's clone,
+each with its own ``--out`` and one after the other, from 09:31 to 10:14 UTC::
+
+    signoff run signoff/icd_engine.toml --record --out /var/cache/simpsonite-record13/icd_engine
+    signoff run signoff/icd_engine_leakage.toml --record --out /var/cache/simpsonite-record13/icd_engine_leakage
+    signoff run signoff/icd_engine.toml --release --out /var/cache/simpsonite-release13/icd_engine
+    signoff run signoff/icd_engine_leakage.toml --release --out /var/cache/simpsonite-release13/icd_engine_leakage
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - minutes
+   * - record, icd_engine
+     - ``SIGNOFF PASS icd_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``
+     - 11.6
+   * - record, icd_engine_leakage
+     - ``SIGNOFF PASS icd_engine_leakage: 29 passed; not applicable: antenna, rebuilt, levels, faults, record``
+     - 11.8
+   * - release, icd_engine
+     - ``SIGNOFF PASS icd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+     - 9.8
+   * - release, icd_engine_leakage
+     - ``SIGNOFF PASS icd_engine_leakage: 30 passed; not applicable: antenna, rebuilt, levels, faults``
+     - 9.8
+
+The record runs wrote their 14 figures to ``runs/signoff.csv``, which then equalled the committed file (``git
+status`` of the clone showed no change), so the record stands as renewed at ecbcf51. In both release runs the
+record check passed 16 of 16 items, and the leakage configuration's frozen check 25 of 25. No process of these
+runs took more than 10.0 GB (sampled every 20 s). As in every run of this project, the DRC deck ran on the 84 of
+the die's 420 windows that sign-off draws, ``--release`` included.
+
+Release 1.1 is declared at commit b55af11, the commit of clean run E, with the record and release runs above.
 
 Stage timing against sign-off
 -----------------------------

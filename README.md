@@ -49,11 +49,11 @@ timing fix (`runs/eco-timing.rst`). Setup at SS rose from +3.2 to +30.7 ps on th
 cells, within the aims of 6 ps and 3,000 cells. Each ECO stage's fresh timing table equals sign-off's setup at SS
 and hold at FF.
 
-Release 1.1 is declared at commit ecbcf51, on clean run C (`runs/release-1.1.rst`), and is to be declared at
-b55af11 once `--record` and `--release` pass on clean run E's databases. Clean run E, one uninterrupted `make signoff
+Release 1.1 is declared at commit b55af11 (`runs/release-1.1.rst`). Clean run E, one uninterrupted `make signoff
 NUM_CORES=8` of b55af11 from a fresh clone and an empty build folder, built every stage, ECO stage and view, gave
 SIGNOFF PASS for `icd_engine` (29 checks passed) and `icd_engine_leakage` (30), the record check included, and
-passed every own script.
+passed every own script. `signoff run ... --record` then passed for both configurations on its databases and left
+the record as it was, and `signoff run ... --release` passed for both, with 29 and 30 checks.
 
 Open:
 
@@ -97,13 +97,14 @@ picture.
     make unit-cells    # cells by unit on the frozen synthesis, the placed design and the final database
     make picture       # runs/final.png from the final database
 
-`make test` is what CI runs (`.ci/run`). In a clean clone of commit b55af11 with NUM_CORES=6 and an empty HOME it
-passed in 1,226 s (20.4 minutes), most of them in synthesis, placement and the mutants, while clean run E used 8 of
-the 15 cores. A stage of the flow runs again only when the content of its sources changes. `build/` is a scratch
-folder and is not kept in the repository. In clean run E, on 8 threads, the whole `make signoff` took 2 h 41 min:
-the flow to GDS 79 minutes (46 of them in detailed routing), the ECO stages 53, the views 7 and sign-off with the
-own scripts 23. Its memory peaked at 30.8 GB in the timing fix's incremental route, and at 28.7 GB in detailed
-routing. Clean run C took 3 h 17 min on another machine of the same size.
+`make test` is what CI runs (`.ci/run`). In a clean clone of commit 8dc414d with NUM_CORES=6 and an empty HOME it
+passed in 1,201 s (20.0 minutes), most of them in synthesis, placement and the mutants, while the record and
+release runs of clean run E ran beside it. A stage of the flow runs again only when the content of its sources
+changes. `build/` is a scratch folder and is not kept in the repository. In clean run E, on 8 threads, the whole
+`make signoff` took 2 h 41 min: the flow to GDS 79 minutes (46 of them in detailed routing), the ECO stages 53, the
+views 7 and sign-off with the own scripts 23. Its memory peaked at 30.8 GB in the timing fix's incremental route,
+and at 28.7 GB in detailed routing. Clean runs C and D took 3 h 17 min and 3 h 38 min, before the machine was
+replaced.
 
 ## Layout of the repository
 
