@@ -101,7 +101,8 @@ below. Bench runs are named as in the testbench, and flow runs by the stage that
    * - R12
      - Minor
      - Eight lanes keep the three-cycle frame that the banks impose, so they add area and no rate.
-     - The lane count is two or four, and four are built. Eight are not built.
+     - The lane count is two or four, and four are built. Eight are not built. Release 2.0, in progress, is
+       built with two (T7).
      - Trial synthesis record with the cell count and voxel rate of the chosen lane count.
    * - R13
      - Minor
@@ -143,6 +144,8 @@ Review after release 1.0
 
 Release 1.0 was read against its clean run's reports and layout picture, and the plan was reviewed for a
 derivative. Findings S1 to S4 come from the release's worst paths and picture, D1 and D2 from the plan's review.
+The derivative, the two-lane engine, was not built for release 1.1 and has now been built for release 2.0, which
+is in progress.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +199,83 @@ derivative. Findings S1 to S4 come from the release's worst paths and picture, D
      - The bank channels of each side take their rows from that side's copy.
      - `make check-floorplan` (record copies: no copy reaches the other side's bank addresses); worst paths into
        the bank address pins in runs/release-1.1.rst.
+
+Review of the two-lane engine
+=============================
+
+The engine was re-sized from four lanes to two, and the changed plan was reviewed against the requirements. The
+four-cycle frame was worked bank by bank. In every bank the order is replay read, accumulation read and write, and
+the write of pair q lands before the read of pair q + 1. At 256 views, sweeps of 129 four-cycle frames give about
+37,300 cycles per super-voxel against the bound of 40,000. Findings T1 to T6 come from that review, and T7 records
+the lane count against the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - Moderate
+     - The column buffers alternate by voxel, not by lane, so each lane's record copy loads from both buffers.
+       While voxel 0 replays, buffer 0's read word leaves its west edge and crosses both buffers to lane 1's copy,
+       a single-cycle path from a macro output. Release 1.1 had the same path from buffer 0 to the east copy and
+       met timing on it.
+     - Where the path shows among the worst, each buffer's read word is registered beside its own pin edge and
+       the buffer is read one cycle earlier. A buffer is read once every two frames, so the earlier read costs no
+       frame time and stays off the step path.
+     - Worst setup paths from both buffers' read data to both lanes' copies, at placement and in sign-off of the
+       two-lane design. Not yet run, and the record goes in runs/.
+   * - T2
+     - Serious in the plan, met in the specification
+     - With toggled start and done flags and each domain clearing its own on reset, axi_rst_n alone after one
+       start leaves the start flag at 0 against the core's copy at 1. The core then starts a super-voxel that was
+       never requested and reports a false done.
+     - None needed. The reset hand-over of the specification (Resets) already applies. Each registered reset is
+       sent to the other domain, and a receiver holds its copy at 0 while the sender is in reset and follows the
+       flag while it is in reset itself.
+     - Bench test=resets case=resets (each reset alone in mid-traffic, an access in the first cycle after it),
+       which passed on the two-lane RTL in the sign-off bench run of 2026-12-24 (all 16 bench items). The
+       netlist runs come with the full sign-off (gatesim), not yet run.
+   * - T3
+     - Moderate
+     - A least core width of about 244 um counted the four bank pairs only. The middle column holds the north
+       pins above and both column buffers below, so a core at 53% and 2:1 whose width lies between 244 um and the
+       true least width cannot hold the buffers. The two-lane synthesis gives such a core, 246.24 um wide.
+     - The least width is derived from the macros' LEF sizes with the middle column and the buffers' pin strips
+       (254.02 um), and the aspect gives way to it. The core is 254.88 by 120.96 um.
+     - Outline derivation in the specification (Floorplan, Outline), macro clearance in
+       `make check-floorplan`, and the congestion map at the buffer edges at global route.
+   * - T4
+     - Minor
+     - The block is held to the whole 3% static drop from its own M9 pins, while the accelerator's grid adds its
+       drop above them.
+     - None to the limit, which the requirements give for this block. Release 1.1 dropped 0.52% on VDD and
+       0.55% on VSS (clean run E), and the integration notes leave the rest to the accelerator's grid.
+     - Sign-off IR analysis with the feed points, and the IR paragraph of the integration notes.
+   * - T5
+     - Minor
+     - The bank master fakeram_256x64 has no ``fakeram7_`` prefix, so a query by the kit's prefix would match
+       nothing.
+     - None. The kit holds the bank under that name, and releases 1.0 and 1.1 place it by query on that name.
+     - The flow to placement in CI (`make early`), which fails on a query that matches nothing.
+   * - T6
+     - Minor
+     - At LANES = 4 the rule that lane k serves classes 2k and 2k + 1 names classes 4 to 7, which do not exist,
+       and the four-cycle frame is written for two lanes only.
+     - The lane count is a fixed constant, LANES = 2 in icd_pkg.
+     - The whole sign-off bench on the built engine, passed on the two-lane RTL (bench run of 2026-12-24, 16 of
+       16 items).
+   * - T7
+     - Moderate
+     - Two to eight lanes are accepted after trial synthesis, and the count is set nearest the planned size. The
+       four-lane engine of release 1.1 has 86,710 placed cells without taps (82,977 synthesized), 73% over the
+       planned 50,000, and about 58% of its synthesized cells are in the lanes. Two lanes come nearest the
+       planned size and meet the 40,000-cycle bound.
+     - LANES = 2, a fixed constant. The two-lane RTL synthesizes to 60,019 cells (trial synthesis, 1_synth,
+       2026-12-24).
+     - Trial synthesis and unit cell counts (`make unit-cells`) of the two-lane design. Bench test=workload
+       case=workload, FIGURE sv_cycles (37,286 cycles on the two-lane RTL against 40,000).

@@ -215,9 +215,8 @@ Ready and valid
 Load starts a few core cycles after a START has been accepted and ends when both input streams have delivered
 all their beats. coef_ready therefore stays low until the band and the voxels are complete. A beat accepted at
 the port moves into the holding register in the next cycle, and the holding register is emptied at the start of
-the frame that accumulates its beat, which is once every three cycles at most. With coef_valid held high one beat
-is accepted in the first cycle of each frame. Unload
-starts after the last replay write. Every ready and valid of the five streams is low while the engine is idle and
+the frame that accumulates its beat, which is once every four cycles at most. With coef_valid held high one beat
+is accepted in the first cycle of each frame. Unload starts after the last replay write. Every ready and valid of the five streams is low while the engine is idle and
 while the core reset is active.
 
 Register port

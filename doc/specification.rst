@@ -6,15 +6,17 @@ The Simpsonite-ICD engine updates one super-voxel of a model-based CT reconstruc
 descent. A super-voxel is an 8x8 group of neighbouring voxels in one slice. Its sinogram band covers up to 256
 views of 16 channels along the group's sinusoidal trace. The engine loads the band into eight single-port banks,
 takes one system-matrix column for each voxel from the coefficient stream and updates the 64 voxels in raster
-order. For each voxel, four multiply-accumulate lanes form the gradient and curvature sums, a quadratic
+order. For each voxel, two multiply-accumulate lanes form the gradient and curvature sums, a quadratic
 four-neighbour prior is added, and the update unit divides and clips. The lanes then replay the column and
 subtract the step's projection from the errors in the band. At the end the band and the 64 updated voxels leave
 the engine.
 
 The accelerator holds 32 engines. The engine is hardened as one flat ASAP7 block named ``icd_engine`` at 1.0 GHz,
-with 86,290 placed cells (measured in clean run A, taps excluded) and ten SRAM macros. Ports, stream formats and
+with ten SRAM macros. About 50,000 placed cells were planned, an estimate. The two-lane RTL synthesizes to 60,019
+cells (trial synthesis of 2026-12-24), and the specification's limit is 100,000. Ports, stream formats and
 registers are specified in the Simpsonite-ICD Engine Interface. Other figures in this document are planned or
-estimated. Measured figures are kept in the run records and the README.
+estimated unless they name the run that measured them. Measured figures are kept in the run records and the
+README.
 
 Targets
 -------
@@ -28,7 +30,8 @@ Targets
    * - Core clock
      - 1.0 GHz. Setup at SS, 0.63 V, 100 C with 5% OCV, hold at SS and FF.
    * - Super-voxel rate
-     - At most 40,000 core cycles per super-voxel with four lanes, sustained over back-to-back super-voxels.
+     - At most 40,000 core cycles per super-voxel, sustained over back-to-back super-voxels. This is the bound
+       for four lanes, which two lanes also meet. The bound for two lanes would be 80,000.
    * - Step path
      - At most 40 cycles from the acceptance of a voxel's last coefficient beat to the first write of its
        updated errors.
@@ -174,45 +177,83 @@ Voxel j + 1 needs the errors that voxel j writes. The replay of voxel j and the 
 therefore run together in one sweep over the views, and every accumulation read follows the replay write of the
 same word.
 
-A sweep consists of frames f = 0 to N/2 of three cycles each, called phases 0, 1 and 2. Pair q is views 2q and
-2q + 1. Frame f replays pair f if the sweep replays and f < N/2, and accumulates pair f − 1 if the sweep
-accumulates and f ≥ 1. All eight banks work in parallel in the same phase. Banks 0 to 3 serve the even view of a
-pair and banks 4 to 7 the odd view.
+A sweep consists of frames f = 0 to N/2 of four cycles each, called phases 0 to 3. Pair q is views 2q and 2q + 1.
+Frame f replays pair f if the sweep replays and f < N/2, and accumulates pair f − 1 if the sweep accumulates and
+f ≥ 1. Banks 0 to 3 serve the even view of a pair and banks 4 to 7 the odd view.
+
+Channel class m is the set of channels c with c mod 4 = m, and its banks are m and 4 + m. Lane k serves classes
+2k and 2k + 1 and their four banks. Lane 0 takes banks 0 and 4 (class 0) and banks 1 and 5 (class 1), which are
+bank pairs 0 and 1 in the west. Lane 1 takes banks 2 and 6 (class 2) and banks 3 and 7 (class 3), which are bank
+pairs 2 and 3 in the east. The banks of each lane's first class (banks 0, 2, 4 and 6) make the frame's three
+accesses in phases 0 to 2. The banks of the second class (banks 1, 3, 5 and 7) make the same accesses one cycle
+later, because band_store delays their enable, write and address by one register.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 36 52
+   :widths: 8 23 23 23 23
 
    * - Phase
-     - Bank operation at the closing edge
-     - Register loaded at the closing edge
+     - Banks 0, 2, 4 and 6 at the closing edge
+     - Their read registers take
+     - Banks 1, 3, 5 and 7 at the closing edge
+     - Their read registers take
    * - 0
      - Replay read of pair f
      -
+     - Free
+     -
    * - 1
      - Accumulation read of pair f − 1
-     - Read register takes the replay word of pair f
+     - The replay word of pair f
+     - Replay read of pair f
+     -
    * - 2
      - Replay write of pair f
-     - Read register takes the accumulation word of pair f − 1
+     - The accumulation word of pair f − 1
+     - Accumulation read of pair f − 1
+     - The replay word of pair f
+   * - 3
+     - Free
+     -
+     - Replay write of pair f
+     - The accumulation word of pair f − 1
 
-The write word is formed in phase 2 from the read register and the rounded projections r, which the lanes
-compute in phases 0 and 1. There is no write-data register, so the write of pair f lands at the end of frame f.
-Pairs f and f + 1 often share a word, and the replay read of pair f + 1 comes one cycle after that write. The
-accumulation read of pair f − 1 comes two cycles after pair f − 1 was written. Neither read can see a stale word.
+A bank's write word is formed in its write cycle from its own read register and the rounded projection r. There is
+no write-data register, so the write of pair f lands at the end of phase 2 (first class) or phase 3 (second class)
+of frame f, and the replay read of pair f + 1 follows in phase 0 or 1 of the next frame. Pairs f and f + 1 often
+share a word, and in every bank the write of pair q lands before the read of pair q + 1. The accumulation read of
+pair f − 1 in frame f comes after that pair's write in frame f − 1. Neither read can see a stale word.
 
-Lane k serves channel class k, which is the channels c with c mod 4 = k, and its banks k and 4 + k. For a view with
-base channel b, lane k takes channel c = b + ((k − b) mod 4) and coefficient a\ :sub:`(k − b) mod 4`. The element
-takes part only when c ≤ 15. Every replay frame writes all eight banks, and a lane whose channel lies outside the
-band writes its word back unchanged. One voxel's replay therefore makes exactly 4N bank writes, and voxel j's
-first replay write is bank write number 8N + 4N · j + 1 after the start.
+Each lane has one replay datapath for the even view and one for the odd view. Each takes the first class's
+coefficient in the frame decision cycle and the second class's coefficient one cycle later (register
+replay_second), so that r of each class is ready in the cycle in which that class's banks write. The rounded
+projections of a lane's two classes share wires into band_store, each valid in its own write cycle.
+
+Each lane has one accumulation chain, which takes four elements a frame in consecutive cycles: the first class's
+even and odd views, then the second class's even and odd views. It starts in the cycle after the first class's
+accumulation word is registered. Each read register keeps its accumulation word until it takes the word of the
+bank's next replay read. The coefficients of all four elements are selected from the held beat in phase 0. The
+last three elements are taken after the next selection, so their coefficients are held in the lane from the
+capture of the first element (held_coefficient).
+
+For a view with base channel b, class m takes channel b + ((m − b) mod 4) and coefficient
+a\ :sub:`(m − b) mod 4`. The element takes part only when that channel is at most 15. Every replay frame writes
+all eight banks, and a bank whose channel lies outside the band gets its word back unchanged. One voxel's replay
+therefore makes exactly 4N bank writes, and voxel j's first replay write is bank write number 8N + 4N · j + 1
+after the start.
+
+The sweep sequencer keeps one copy of the replay record for each lane, and the coefficient port one copy of the
+held beat for each lane. The two copies of either register are loaded from the same source at the same edge. A
+lane selects its coefficients from its own copies, and the four bank channels on its side form their row
+addresses from them. The column buffers alternate by voxel, so each lane's record copy loads from both buffers.
 
 The frames wait only for coefficient beats, by these rules.
 
 * Frame f ≥ 1 of an accumulating sweep starts only after beat f − 1 of the voxel has been accepted.
 * A beat is consumed at the start of the frame that accumulates it. The port then accepts the next beat into its
-  port register, which passes it to the holding register one cycle later. With coef_valid held high, one beat
-  is accepted in phase 0 of each frame and reaches the holding register in phase 1.
+  port register, which passes it to the holding register one cycle later. During accumulation the port therefore
+  accepts one beat per four-cycle frame at most. With coef_valid held high, one beat is accepted in phase 0 of
+  each frame and reaches the holding register in phase 1.
 * Frame 0 of a replaying sweep starts as soon as the step of the replayed voxel has reached the lanes. It never
   waits for a coefficient beat, so a late first beat of the next voxel delays frame 1 only.
 * The frames of the replay-only sweep never wait. Frame N/2 of an accumulating sweep has no replay. Frames with
@@ -312,7 +353,8 @@ Step path
 ---------
 
 The step path runs from the acceptance of voxel j's last coefficient beat to voxel j's first replay write. With no
-stall it takes 34 cycles against the bound of 40.
+stall it takes 36 cycles against the bound of 40. The sign-off bench measured 36 cycles (FIGURE update_latency) in
+every run on the two-lane RTL.
 
 .. list-table::
    :header-rows: 1
@@ -322,7 +364,7 @@ stall it takes 34 cycles against the bound of 40.
      - Cycles
      - Unit
    * - Last beat to the start of its frame
-     - 2
+     - 3
      - sweep_sequencer
    * - Bank address
      - 1
@@ -330,14 +372,14 @@ stall it takes 34 cycles against the bound of 40.
    * - Bank read and read register
      - 2
      - band_store
-   * - Capture in the lane, even view then odd view
-     - 2
+   * - Capture in the lane, four elements
+     - 4
      - mac_lane
    * - w · a, partial products, their sum, accumulation
      - 4
      - mac_lane
-   * - Lane sums at the centre, pairwise sums, prior added, saturation
-     - 4
+   * - Lane sums at the centre, two-way sum with the prior, saturation
+     - 3
      - lane_reduction
    * - Normalization
      - 2
@@ -370,13 +412,13 @@ stall it takes 34 cycles against the bound of 40.
      - 1
      - band_store
    * - Total
-     - 34
+     - 36
      -
 
 The first replay read is issued in the multiply cycle, which is phase 0 of frame 0. The path crosses the block
-twice, from the lanes to the central units and back. The six spare cycles are left for a register on each
+twice, from the lanes to the central units and back. The four spare cycles are left for a register on each
 crossing if placement needs one. A late coefficient beat cannot lengthen the path, because frame 0 does not wait
-for beats and the last beat's own frame starts no later than two cycles after the beat is accepted.
+for beats and the last beat's own frame starts no later than three cycles after the beat is accepted.
 
 Throughput
 ----------
@@ -394,8 +436,8 @@ With no stalls a super-voxel takes the sum of these parts.
      - 4N
      - 1,024
    * - 65 sweeps of N/2 + 1 frames
-     - 65 · (3N/2 + 3)
-     - 25,155
+     - 65 · (2N + 4)
+     - 33,540
    * - 64 gaps between sweeps
      - 64 · 26
      - 1,664
@@ -404,20 +446,25 @@ With no stalls a super-voxel takes the sum of these parts.
      - 1,024
    * - Total, plus a few cycles of start and done
      -
-     - about 28,900
+     - about 37,300
 
-A gap runs from the end of a sweep's last frame to the start of frame 0 of the next sweep. It is the 34-cycle step
-path less the five cycles from the last beat to the end of the last frame and the three cycles of frame 0. The
-estimate is 28% under the bound of 40,000, which leaves room for stalls on the coefficient stream. The voxel streams
-move during load and unload and add no time. The reference model gives the exact count for each test case, and the
-sustained workload run measures it.
+A gap runs from the end of a sweep's last frame to the start of frame 0 of the next sweep. It is the 36-cycle step
+path less the seven cycles from the last beat to the end of its frame and the three cycles of frame 0 up to its
+first write. The estimate is 7% under the bound of 40,000, which leaves room for stalls on the coefficient stream.
+The voxel streams move during load and unload and add no time.
 
-The engine is built with four lanes. With two lanes each lane serves two channel classes and the frame grows to
-four cycles, which gives 65 sweeps of 516 cycles and about 37,300 cycles per super-voxel. The bound scales with
-the lane count and is 80,000 cycles at two lanes, so two lanes would meet it. They are not used because they
-would save about 15% of the core area and cost 22% of the rate, since the macros and the bank row keep much of
-the outline. Eight lanes would fit the accepted range, but the banks bound the frame at two reads and one write,
-so eight lanes add area and no rate.
+The reference model gives the exact count for each test case. Without stalls at N = 256 it counts 37,134 cycles.
+On the sustained workload the sign-off bench measured 37,286 cycles per super-voxel (FIGURE sv_cycles) and
+37,260 cycles from start to done of each super-voxel, on the two-lane RTL. The difference from the model is the
+start and done handling, which the model's count leaves out.
+
+The lane count is a fixed constant (LANES in icd_pkg). Two to eight lanes are accepted after trial synthesis, and
+the count is set nearest the planned size of about 50,000 cells. Releases 1.0 and 1.1 were built with
+four lanes and came to 82,977 synthesized cells, about 58% of them in the lanes. The trial synthesis of the
+two-lane RTL (the flow's yosys step, 1_synth, 2026-12-24) gives 60,019 cells. Halving the lanes lengthens the frame
+from three cycles to four rather than six, because the banks, with two reads and one write a frame, bound the
+four-lane frame. Two lanes therefore still meet the bound of 40,000 cycles. For the same reason eight lanes would
+add area and no rate, and they are not built.
 
 Units
 -----
@@ -437,16 +484,21 @@ Units
    * - band_in_port, band_out_port
      - Band beats, beat counts, bank addresses for load and unload
    * - band_store, band_bank
-     - Eight bank wrappers, read registers, slot selection and write words
+     - Eight bank wrappers, read registers, slot selection and write words, and the one-cycle delay of the
+       second class's bank accesses
    * - coef_port, column_store, column_buffer
-     - Coefficient holding register, even-beat register, column buffer writes and replay reads
+     - Coefficient holding register (a copy for each lane), even-beat register, column buffer writes and replay
+       reads
    * - sweep_sequencer
-     - Frame timing, pair counters, bank addresses for both phases, step broadcast
+     - Four-cycle frame timing, pair counters, bank addresses for both phases, replay record (a copy for each
+       lane), step broadcast
    * - mac_lane
-     - One copy per lane, accumulation (w · a · e and w · a · a into 44-bit sums, the two views of a pair in
-       consecutive cycles through one multiplier chain) and replay (r for both views)
+     - Two copies, each serving two channel classes. Accumulation (w · a · e and w · a · a into 44-bit sums,
+       four elements a frame in consecutive cycles through one multiplier chain) and replay (r for both views,
+       first class then second)
    * - lane_reduction
-     - Sum of the lanes' partial sums, prior added, single saturation to 40 bits
+     - Sum of the two lanes' partial sums with the prior, single saturation to 40 bits (one register at the
+       centre, one sum stage, one saturation stage)
    * - voxel_store, prior_unit
      - 10 x 10 voxel registers, the centre and four neighbours of the current voxel, and the prior terms
    * - update_unit
@@ -579,14 +631,21 @@ Floorplan
 Outline
 ~~~~~~~
 
-The core is a rectangle of about 2:1 at 53% starting utilization. The ten macros take 8,730 um\ :sup:`2`
-(eight banks of 702 um\ :sup:`2` and two column buffers of 1,556 um\ :sup:`2`). With the planned 7,500 um\ :sup:`2`
-of cells (an estimate) the core needs (7,500 + 8,730) / 0.53 = 30,600 um\ :sup:`2`, which is about 250 by
-125 um. The macro arrangement below needs a width of about 230 um, so it fits at 53% for any cell area above about
-5,300 um\ :sup:`2`. The outline is fixed at RTL freeze from the frozen synthesis: 10,056 um\ :sup:`2` of cells with
-their scan flip-flops and the macros at 53% give a die of 276.48 by 142.56 um and a core of 267.84 by 133.92 um,
-4.32 um inside the die edge. Cells then fill about a third of the free area, which leaves room for the clock tree,
-hold buffers and timing repair.
+The core is a rectangle of about 2:1 at 53% starting utilization, and never narrower than the north edge needs.
+The outline step of the floorplan script derives it from a synthesis (``make outline`` prints the derivation), and
+the outline is fixed from the frozen synthesis at RTL freeze. Run on the trial synthesis of the two-lane RTL, the
+step counts 7,465 um\ :sup:`2` of cells with their scan flip-flops and 8,730 um\ :sup:`2` of macros (eight banks of
+702 um\ :sup:`2` and two column buffers of 1,556 um\ :sup:`2`). At 53% and 2:1 these give a core of 246.24 by
+123.12 um.
+
+The north edge needs 254.02 um for four bank pairs of 43.44 um (two banks of 16.72 um and a 10 um channel) and a
+middle column of 80.26 um. The middle column holds the two column buffers of 33.25 um, each with a pin strip of
+6.88 um on its outer edge. A strip is the area of the buffer's pin registers and hold buffers at 60% density over
+the buffer's 46.8 um height. The aspect ratio therefore gives way. The core widens to 254.88 um, a multiple of the
+2.16 um outline grid, and its height of 120.96 um keeps about 53% (52.5%), an aspect of 2.11:1. The die is 263.52
+by 129.6 um (34,152 um\ :sup:`2`) with the core 4.32 um inside its edge, against 276.48 by 142.56 um
+(39,415 um\ :sup:`2`) in release 1.1. Cells then fill about a third of the free area, which leaves room for the
+clock tree, hold buffers and timing repair.
 
 .. list-table::
    :header-rows: 1
@@ -597,21 +656,24 @@ hold buffers and timing repair.
      - Size (um)
    * - Bank pairs 0 and 1
      - North edge, west
-     - 2 x 43.4 by 42.0
+     - 2 x 43.44 by 42.0
    * - North pins, axi_regs
      - North edge, between the bank groups
-     - about 76 wide
+     - 81.12 wide
    * - Bank pairs 2 and 3
      - North edge, east
-     - 2 x 43.4 by 42.0
-   * - Lanes 0 to 3
-     - Each directly south of its bank pair
-     - about 43 wide
+     - 2 x 43.44 by 42.0
+   * - Lane 0
+     - South of bank pairs 0 and 1, west of column buffer 0
+     - about 87 wide
+   * - Lane 1
+     - South of bank pairs 2 and 3, east of column buffer 1
+     - about 87 wide
    * - Column buffers
-     - Middle of the core, side by side, backs together
-     - 66.5 by 46.8
+     - Middle of the core below the north pins, side by side, backs together
+     - 2 x (33.25 + 6.88) by 46.8 with their pin strips
    * - update_unit, lane_reduction, voxel_store, prior_unit
-     - South of the column buffers, equidistant from the lanes
+     - South of the column buffers, equidistant from the two lanes
      -
    * - Port registers
      - Strip along the south edge in pin order
@@ -649,23 +711,29 @@ The register area assumes scan flip-flops of 0.36 um\ :sup:`2` and the buffers 0
 fakeram inputs need about 50 ps of hold at every corner, which is about five buffers at the fast corner. A pair
 needs about 140 um\ :sup:`2`. A halo of 2 um on each macro leaves 6 um of rows over the 42 um height, which is
 252 um\ :sup:`2` and a starting density of 56% in the channel. A narrower channel would leave too little room for
-the hold repair. The four pairs take 4 · (2 · 16.72 + 10) = 174 um of the north edge.
+the hold repair. The four pairs take 4 · (2 · 16.72 + 10) = 173.76 um of the north edge.
 
 Column buffers
 ~~~~~~~~~~~~~~
 
-Every lane reads both column buffers, so they sit in the middle of the core between the west and east lane pairs.
-fakeram7_64x256 has 521 signal pins on one edge on every M4 track (0.048 um). Each buffer needs about
-1,300 hold buffers and 256 read registers at that edge, about 190 um\ :sup:`2`, in front of a 46.8 um edge. Two such
-edges facing one channel would need twice that in one strip, with 1,042 pins competing for its M4 tracks. Buffer 0
-therefore faces west toward lanes 0 and 1 and buffer 1 faces east toward lanes 2 and 3, and their pinless backs
-stand together. Their 66.5 um fits the 76 um between the lane groups with about 5 um to each side.
+Both lanes read both column buffers, so the buffers sit in the middle of the core between the lanes.
+fakeram7_64x256 has 521 signal pins on one edge on every M4 track (0.048 um). Each buffer needs about 1,300 hold
+buffers and 256 read registers at that edge, about 190 um\ :sup:`2`, which is its pin strip of 6.88 um at 60%
+density in front of the 46.8 um edge. Two such edges facing one channel would need twice that in one strip, with
+1,042 pins competing for its M4 tracks. Buffer 0 therefore faces west toward lane 0 and buffer 1 faces east toward
+lane 1, and their pinless backs stand together. With their strips they take 80.26 um of the 81.12 um between the
+bank groups.
+
+The read word of the far buffer crosses the middle of the core to a lane's record copy, a single-cycle path from a
+macro output. Where that path shows among the worst, each buffer's read word is registered beside its own pin edge
+and the buffer is read one cycle earlier. A buffer is read once every two frames, so the earlier read costs no
+frame time and stays off the step path.
 
 Central units and port strip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The step path runs from all four lanes to the reduction and update unit and back, so those units, the voxel store
-and the prior unit sit south of the column buffers at an equal distance from the lanes. The port registers lie in
+The step path runs from both lanes to the reduction and update unit and back, so those units, the voxel store and
+the prior unit sit south of the column buffers at an equal distance from the two lanes. The port registers lie in
 a strip of their own along the south edge, under the pins and in their order. They need about 450 um\ :sup:`2`
 (about 1,100 flip-flops and the input buffers, an estimate), a strip about 5 um tall at 50% over the 200 um span
 of the pins. Band traffic between the ports and the banks is pipelined and is not on the step path.
@@ -678,11 +746,11 @@ band_in, coef and vox_in. Each bus has its least significant bit to the west, an
 end. These are 522 pins (66 + 130 + 130 + 130 + 66).
 
 The pins stand on the vertical layers M5 (track pitch 0.048 um) and M7 (0.064 um). At a spacing of two tracks, 522
-pins would fill 50 um on M5 alone or 67 um on M7 alone, so the 250 um edge offers four to five times the room
-needed. The pins are spread at 0.384 um, twice the smallest pitch common to both layers' tracks (0.192 um), and
-alternate between M5 and M7. The row then spans 522 · 0.384 = 200 um with about 25 um spare at each end, and each
-layer has a pin every 0.768 um, 16 M5 or 12 M7 tracks apart. The spread lets the port registers stand in one thin
-strip under their pins and keeps the band buffer's channel straight.
+pins would fill 50 um on M5 alone or 67 um on M7 alone, so the 254.88 um core edge offers four to five times the
+room needed. The pins are spread at 0.384 um, twice the smallest pitch common to both layers' tracks (0.192 um),
+and alternate between M5 and M7. The row then spans 522 · 0.384 = 200 um, centred on the core with about 27 um
+spare at each end, and each layer has a pin every 0.768 um, 16 M5 or 12 M7 tracks apart. The spread lets the
+port registers stand in one thin strip under their pins and keeps the band buffer's channel straight.
 
 The register port, irq, the clocks, the resets and the scan ports take 128 pins on the north edge between the bank
 groups, 49 um at the same pitch, with axi_regs below them. Signals route on M1 to M7, and M8 and M9 carry only

@@ -29,8 +29,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan
 # the outline is fixed at RTL freeze: flow/floorplan.py's outline step gives it from the frozen synthesis (scan
 # flops and the ten macros at 53% of the core, about 2:1), and `make outline` prints that derivation again
-export DIE_AREA = 0 0 276.48 142.56
-export CORE_AREA = 4.32 4.32 272.16 138.24
+export DIE_AREA = 0 0 263.52 129.6
+export CORE_AREA = 4.32 4.32 259.2 125.28
 export PRE_FLOORPLAN_TCL = flow/outline.tcl
 export FOOTPRINT_TCL = flow/pins.tcl
 export POST_FLOORPLAN_TCL = flow/scan_swap.tcl

@@ -152,18 +152,27 @@ def outline(db, block, out):
     core_area = (cell_area + macro_area) / UTILIZATION
     height = snap(math.sqrt(core_area / ASPECT), OUTLINE_GRID)
     width = snap(height * ASPECT, OUTLINE_GRID)
+    print(f"floorplan: cells {cell_area:.0f} um2 with scan, macros {macro_area:.0f} um2, "
+          f"{UTILIZATION:.0%} at 2:1 gives a core of {width} x {height} um")
 
-    # macro row
+    # least width of the north edge: four bank pairs with their channels, and the middle column that takes the
+    # pins above and the two column buffers side by side below, each with the strip of its pin cells on its
+    # outer edge
     bank_width = microns(block, bank.getWidth())
     pair = 2 * bank_width + BANK_CHANNEL
-    middle = 2 * microns(block, column.getWidth()) + 2 * row_halo()
+    strip = column_buffer_strip(db, block, column)
+    middle = 2 * (microns(block, column.getWidth()) + strip)
     needed = 4 * pair + middle
-    print(f"floorplan: cells {cell_area:.0f} um2 with scan, macros {macro_area:.0f} um2, "
-          f"core {width} x {height} um at {100 * (cell_area + macro_area) / (width * height):.1f}%")
-    print(f"floorplan: macro row needs {needed:.1f} um (four pairs of {pair:.2f}, middle {middle:.1f})")
+    print(f"floorplan: the north edge needs {needed:.2f} um: four pairs of {pair:.2f} (two banks of {bank_width} "
+          f"and a channel of {BANK_CHANNEL:g}), middle column {middle:.2f} (two buffers of "
+          f"{microns(block, column.getWidth())} with pin strips of {strip:.2f})")
     if width < needed:
+        # the aspect gives way: the core takes the least width and the height that keeps 53%
         width = snap_up(needed, OUTLINE_GRID)
-        print(f"floorplan: core widened to {width} um for the macro row")
+        height = snap(core_area / width, OUTLINE_GRID)
+        print(f"floorplan: the core widens to {width} um for the north edge, and its height of {height} um keeps "
+              f"{UTILIZATION:.0%}, an aspect of {width / height:.2f}:1")
+    print(f"floorplan: core {width} x {height} um at {100 * (cell_area + macro_area) / (width * height):.1f}%")
     if height < microns(block, bank.getHeight() + column.getHeight()):
         fail(f"floorplan: core height {height} um holds no column buffer below the banks")
 

@@ -7,6 +7,7 @@ VOXELS = 64
 STORE_SIDE = 10
 VOX_IN_BEATS = 25
 VOX_OUT_BEATS = 16
+LANES = 2
 
 ELEMENT_MASK = (1 << 32) - 1
 WORD_MASK = (1 << 64) - 1
@@ -22,10 +23,10 @@ ERROR_MAX = (1 << 15) - 1
 # no-stall schedule, in core cycles
 START_LATENCY = 2
 LOAD_DRAIN = 3
-FRAME_CYCLES = 3
+FRAME_CYCLES = 4
 SWEEPS = VOXELS + 1
-BEAT_TO_FRAME = 2
-STEP_PATH = 32
+BEAT_TO_FRAME = 3
+STEP_PATH = 35
 UNLOAD_LATENCY = 4
 DONE_LATENCY = 1
 
@@ -131,7 +132,7 @@ def column_elements(column):
                 yield view, channel, channel_class, coefficients[offset]
 
 
-def accumulate(band, column, lanes=4):
+def accumulate(band, column, lanes=LANES):
     gradient = [0] * lanes
     curvature = [0] * lanes
     for view, channel, channel_class, a in column_elements(column):
@@ -230,7 +231,7 @@ class SuperVoxelResult:
     voxels: list = field(default_factory=list)
 
 
-def update_voxel(band, store, column, voxel, beta, lanes=4):
+def update_voxel(band, store, column, voxel, beta, lanes=LANES):
     G, H = accumulate(band, column, lanes)
     D, Pg, Ph = prior_terms(store, voxel, beta)
     G40, H40, saturated = saturate_totals(G, H, Pg, Ph)
@@ -263,7 +264,7 @@ def pack_vox_out(store):
     return beats
 
 
-def run_super_voxel(quads, beta, band_beats, vox_beats, coef_beats, lanes=4):
+def run_super_voxel(quads, beta, band_beats, vox_beats, coef_beats, lanes=LANES):
     views = views_from_quads(quads)
     if len(coef_beats) != VOXELS * views // 2:
         raise ValueError(f"coef needs {VOXELS * views // 2} beats, got {len(coef_beats)}")

@@ -369,9 +369,9 @@ def check_r4_saturation(super_voxels, results):
     assert [result.saturated for result in results] == [False, True]
     assert moving_voxels(results[:1]) > 32
     for super_voxel, result in zip(super_voxels, results):
-        two_lanes = model.run_super_voxel(super_voxel.quads, super_voxel.beta, super_voxel.band, super_voxel.vox,
-                                          super_voxel.coef, lanes=2)
-        assert (two_lanes.band_out, two_lanes.vox_out) == (result.band_out, result.vox_out)
+        four_lanes = model.run_super_voxel(super_voxel.quads, super_voxel.beta, super_voxel.band, super_voxel.vox,
+                                           super_voxel.coef, lanes=4)
+        assert (four_lanes.band_out, four_lanes.vox_out) == (result.band_out, result.vox_out)
 
 
 def check_r4_positive(super_voxels, results):

@@ -304,7 +304,7 @@ def test_small_super_voxel_by_hand():
 # schedule
 
 def test_no_stall_cycle_count():
-    # 2 + 1024 + 3 + 65 * 129 * 3 + 64 * 24 + 4 + 1024 + 1
-    assert model.no_stall_cycles(256) == 28749
+    # 2 + 1024 + 3 + 65 * 129 * 4 + 64 * 24 + 4 + 1024 + 1
+    assert model.no_stall_cycles(256) == 37134
     # vox_in's 25 beats set the load at N = 4
-    assert model.no_stall_cycles(4) == 2 + 25 + 3 + 65 * 3 * 3 + 64 * 24 + 4 + 16 + 1
+    assert model.no_stall_cycles(4) == 2 + 25 + 3 + 65 * 3 * 4 + 64 * 24 + 4 + 16 + 1

@@ -20,7 +20,8 @@ module band_store (
   input  logic                   sweep_write_next,
   input  logic [7:0][7:0]        sweep_address_next,
 
-  // replay write word, formed in the write cycle from the read register
+  // replay write word, formed in the write cycle from the read register; the rounded projections of a lane's
+  // two classes share wires, each valid in the write cycle of its own banks
   input  logic                   replay_slot,
   input  logic [7:0]             replay_update,
   input  logic [7:0][17:0]       replay_rounded,
@@ -31,6 +32,9 @@ module band_store (
   logic                   sweep_enable;
   logic                   sweep_write;
   logic [7:0][7:0]        sweep_address;
+  logic                   second_enable;
+  logic                   second_write;
+  logic [3:0][7:0]        second_address;
   logic [7:0]             enable;
   logic [7:0]             write;
   logic [7:0][7:0]        address;
@@ -53,6 +57,23 @@ module band_store (
 
   always_ff @(posedge clk) begin
     sweep_address <= sweep_address_next;
+  end
+
+  // the banks of each lane's second class (the odd bank numbers) take every sweep access one cycle later
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      second_enable <= 1'b0;
+      second_write <= 1'b0;
+    end else begin
+      second_enable <= sweep_enable;
+      second_write <= sweep_write;
+    end
+  end
+
+  for (genvar b = 1; b < 8; b += 2) begin : gen_second
+    always_ff @(posedge clk) begin
+      second_address[b / 2] <= sweep_address[b];
+    end
   end
 
   // load beat: views 4t and 4t+2 to the even bank, 4t+1 and 4t+3 to the odd bank
@@ -104,9 +125,9 @@ module band_store (
         address[b] = unload_address;
         write_data[b] = replay_word[b];
       end else begin
-        enable[b] = sweep_enable;
-        write[b] = sweep_write;
-        address[b] = sweep_address[b];
+        enable[b] = b % 2 == 1 ? second_enable : sweep_enable;
+        write[b] = b % 2 == 1 ? second_write : sweep_write;
+        address[b] = b % 2 == 1 ? second_address[b / 2] : sweep_address[b];
         write_data[b] = replay_word[b];
       end
     end

@@ -9,7 +9,7 @@ module coef_port (
   input  logic         coef_valid,
   output logic         coef_ready,
 
-  // one beat held for the sweep, taken at the start of the frame that accumulates it, in a copy for each side
+  // one beat held for the sweep, taken at the start of the frame that accumulates it, in a copy for each lane
   output logic              beat_valid,
   output logic [1:0][127:0] beat,
   input  logic         beat_taken,
@@ -87,7 +87,7 @@ module coef_port (
     end
   end
 
-  // the west copy serves lanes 0 and 1 and bank pairs 0 and 1, the east copy the rest; keep stops synthesis
+  // copy 0 serves lane 0 and bank pairs 0 and 1, copy 1 lane 1 and pairs 2 and 3; keep stops synthesis
   // from merging the two registers back into one
   for (genvar side = 0; side < 2; side++) begin : gen_side
     (* keep *)

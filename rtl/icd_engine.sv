@@ -1,4 +1,6 @@
-module icd_engine (
+module icd_engine
+  import icd_pkg::*;
+(
   input  logic         core_clk,
   input  logic         axi_clk,
   input  logic         core_rst_n,
@@ -115,9 +117,9 @@ module icd_engine (
   logic                    accumulate_slot;
   logic                    step_load;
   logic signed [16:0]      step_broadcast;
-  logic [3:0]              lane_sums_valid;
-  logic signed [3:0][43:0] gradient_sums;
-  logic        [3:0][43:0] curvature_sums;
+  logic [1:0]              lane_sums_valid;
+  logic signed [1:0][43:0] gradient_sums;
+  logic        [1:0][43:0] curvature_sums;
 
   // step path
   logic                sum_valid;
@@ -323,37 +325,42 @@ module icd_engine (
     .update_voxel        (update_voxel)
   );
 
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_lane
-    logic [1:0]       update;
+  // lane k serves channel classes 2k and 2k + 1: banks 2k and 2k + 1 for the even view, 4 + 2k and 5 + 2k for the
+  // odd view
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    logic [1:0][1:0]  update;
     logic [1:0][17:0] rounded;
 
     mac_lane #(
-      .LANE (2'(lane))
+      .LANE (1'(lane))
     ) u_lane (
       .clk                (core_clk),
       .reset              (core_reset),
       .step_load          (step_load),
       .step_broadcast     (step_broadcast),
       .replay_load        (replay_load),
-      .replay_records     (replay_records[lane / 2]),
+      .replay_records     (replay_records[lane]),
       .replay_update      (update),
       .replay_rounded     (rounded),
       .accumulate_select  (accumulate_select),
-      .accumulate_records (accumulate_records[lane / 2]),
+      .accumulate_records (accumulate_records[lane]),
       .accumulate_capture (accumulate_capture),
       .accumulate_first   (accumulate_first),
       .accumulate_last    (accumulate_last),
       .accumulate_slot    (accumulate_slot),
-      .read_words         ({bank_read_data[4 + lane], bank_read_data[lane]}),
+      .read_words         ({{bank_read_data[5 + 2 * lane], bank_read_data[1 + 2 * lane]},
+                            {bank_read_data[4 + 2 * lane], bank_read_data[2 * lane]}}),
       .sums_valid         (lane_sums_valid[lane]),
       .gradient_sum       (gradient_sums[lane]),
       .curvature_sum      (curvature_sums[lane])
     );
 
-    assign replay_update[lane] = update[0];
-    assign replay_update[4 + lane] = update[1];
-    assign replay_rounded[lane] = rounded[0];
-    assign replay_rounded[4 + lane] = rounded[1];
+    for (genvar c = 0; c < 2; c++) begin : gen_class
+      assign replay_update[2 * lane + c] = update[c][0];
+      assign replay_update[4 + 2 * lane + c] = update[c][1];
+      assign replay_rounded[2 * lane + c] = rounded[0];
+      assign replay_rounded[4 + 2 * lane + c] = rounded[1];
+    end
   end
 
   lane_reduction u_lane_reduction (

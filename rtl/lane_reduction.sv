@@ -2,8 +2,8 @@ module lane_reduction (
   input  logic                    clk,
   input  logic                    reset,
   input  logic                    sums_valid,
-  input  logic signed [3:0][43:0] gradient_sums,
-  input  logic        [3:0][43:0] curvature_sums,
+  input  logic signed [1:0][43:0] gradient_sums,
+  input  logic        [1:0][43:0] curvature_sums,
 
   // prior of the voxel, ready before its sums
   input  logic signed [35:0]      prior_gradient,
@@ -16,16 +16,11 @@ module lane_reduction (
 );
 
   logic                    centre_valid;
-  logic signed [3:0][43:0] centre_gradient;
-  logic        [3:0][43:0] centre_curvature;
-  logic                    pair_valid;
-  logic signed [1:0][44:0] pair_gradient;
-  logic        [1:0][44:0] pair_curvature;
-  logic signed [35:0]      held_prior_gradient;
-  logic        [27:0]      held_prior_curvature;
+  logic signed [1:0][43:0] centre_gradient;
+  logic        [1:0][43:0] centre_curvature;
   logic                    total_valid;
-  logic signed [46:0]      total_gradient;
-  logic        [46:0]      total_curvature;
+  logic signed [45:0]      total_gradient;
+  logic        [45:0]      total_curvature;
   logic                    gradient_high;
   logic                    gradient_low;
   logic                    curvature_high;
@@ -38,29 +33,18 @@ module lane_reduction (
     end
   end
 
-  // four-way sum with the prior, exact
+  // two-way sum with the prior, exact
   always_ff @(posedge clk) begin
     if (centre_valid) begin
-      pair_gradient[0] <= $signed(centre_gradient[0]) + $signed(centre_gradient[1]);
-      pair_gradient[1] <= $signed(centre_gradient[2]) + $signed(centre_gradient[3]);
-      pair_curvature[0] <= centre_curvature[0] + centre_curvature[1];
-      pair_curvature[1] <= centre_curvature[2] + centre_curvature[3];
-      held_prior_gradient <= prior_gradient;
-      held_prior_curvature <= prior_curvature;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      total_gradient <= $signed(pair_gradient[0]) + $signed(pair_gradient[1]) + held_prior_gradient;
-      total_curvature <= pair_curvature[0] + pair_curvature[1] + held_prior_curvature;
+      total_gradient <= $signed(centre_gradient[0]) + $signed(centre_gradient[1]) + prior_gradient;
+      total_curvature <= centre_curvature[0] + centre_curvature[1] + prior_curvature;
     end
   end
 
   // the only saturation to 40 bits
-  assign gradient_high = total_gradient > 47'sh7f_ffff_ffff;
-  assign gradient_low = total_gradient < -47'sh80_0000_0000;
-  assign curvature_high = total_curvature > 47'h7f_ffff_ffff;
+  assign gradient_high = total_gradient > 46'sh7f_ffff_ffff;
+  assign gradient_low = total_gradient < -46'sh80_0000_0000;
+  assign curvature_high = total_curvature > 46'h7f_ffff_ffff;
 
   always_ff @(posedge clk) begin
     if (total_valid) begin
@@ -82,14 +66,12 @@ module lane_reduction (
   always_ff @(posedge clk) begin
     if (reset) begin
       centre_valid <= 1'b0;
-      pair_valid <= 1'b0;
       total_valid <= 1'b0;
       sum_valid <= 1'b0;
       saturated <= 1'b0;
     end else begin
       centre_valid <= sums_valid;
-      pair_valid <= centre_valid;
-      total_valid <= pair_valid;
+      total_valid <= centre_valid;
       sum_valid <= total_valid;
       saturated <= total_valid && (gradient_high || gradient_low || curvature_high);
     end

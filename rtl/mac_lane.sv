@@ -1,42 +1,46 @@
 module mac_lane
   import icd_pkg::*;
 #(
-  parameter logic [1:0] LANE = 2'd0
+  parameter logic [0:0] LANE = 1'b0
 ) (
-  input  logic                clk,
-  input  logic                reset,
+  input  logic                     clk,
+  input  logic                     reset,
 
   // step of the replayed voxel, second broadcast stage
-  input  logic                step_load,
-  input  logic signed [16:0]  step_broadcast,
+  input  logic                     step_load,
+  input  logic signed [16:0]       step_broadcast,
 
-  // replay of one pair: even view in bank LANE, odd view in bank 4 + LANE
-  input  logic                replay_load,
-  input  logic [127:0]        replay_records,
-  output logic [1:0]          replay_update,
-  output logic [1:0][17:0]    replay_rounded,
+  // replay of one pair for the lane's two classes 2 * LANE + c: even view in bank 2 * LANE + c, odd view in
+  // bank 4 + 2 * LANE + c; the second class's banks write one cycle after the first class's
+  input  logic                     replay_load,
+  input  logic [127:0]             replay_records,
+  output logic [1:0][1:0]          replay_update,
+  output logic [1:0][17:0]         replay_rounded,
 
-  // accumulation of one pair
-  input  logic                accumulate_select,
-  input  logic [127:0]        accumulate_records,
-  input  logic                accumulate_capture,
-  input  logic                accumulate_first,
-  input  logic                accumulate_last,
-  input  logic                accumulate_slot,
-  input  logic [1:0][63:0]    read_words,
+  // accumulation of one pair, four elements: first class even and odd view, then second class
+  input  logic                     accumulate_select,
+  input  logic [127:0]             accumulate_records,
+  input  logic                     accumulate_capture,
+  input  logic                     accumulate_first,
+  input  logic                     accumulate_last,
+  input  logic                     accumulate_slot,
+  input  logic [1:0][1:0][63:0]    read_words,
 
-  output logic                sums_valid,
-  output logic signed [43:0]  gradient_sum,
-  output logic        [43:0]  curvature_sum
+  output logic                     sums_valid,
+  output logic signed [43:0]       gradient_sum,
+  output logic        [43:0]       curvature_sum
 );
 
   logic signed [16:0]      step;
-  logic [1:0][9:0]         select_coefficient;
-  logic [9:0]              odd_coefficient;
-  logic                    odd_pending;
-  logic                    odd_last;
-  logic [1:0][15:0]        view_error;
-  logic [1:0][7:0]         view_weight;
+  logic                    replay_second;
+  logic [1:0][1:0][9:0]    select_coefficient;
+  logic [2:0][9:0]         held_coefficient;
+  logic [2:0]              element_pending;
+  logic [1:0]              element;
+  logic [3:0][9:0]         element_coefficient;
+  logic                    held_last;
+  logic [1:0][1:0][15:0]   view_error;
+  logic [1:0][1:0][7:0]    view_weight;
 
   logic                    a_valid;
   logic                    a_first;
@@ -72,32 +76,59 @@ module mac_lane
     end
   end
 
+  // the replay datapath takes the first class from the frame decision and the second class one cycle later,
+  // so that r of each class is ready in the cycle in which its banks write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      replay_second <= 1'b0;
+    end else begin
+      replay_second <= replay_load;
+    end
+  end
+
   for (genvar v = 0; v < 2; v++) begin : gen_view
     logic [63:0] replay_record;
     logic [63:0] accumulate_record;
     logic [3:0]  replay_base;
     logic [3:0]  accumulate_base;
-    logic [2:0]  replay_row;
-    logic [2:0]  accumulate_row;
+    logic [1:0]  replay_class;
 
     assign replay_record = replay_records[64 * v +: 64];
     assign accumulate_record = accumulate_records[64 * v +: 64];
     assign replay_base = replay_record[43:40];
     assign accumulate_base = accumulate_record[43:40];
-    assign replay_row = channel_row(LANE, replay_base);
-    assign accumulate_row = channel_row(LANE, accumulate_base);
+    assign replay_class = {LANE, replay_second};
 
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        replay_update[v] <= 1'b0;
-      end else if (replay_load) begin
-        replay_update[v] <= !replay_row[2];
+    for (genvar c = 0; c < 2; c++) begin : gen_class
+      logic [2:0] replay_row;
+      logic [2:0] accumulate_row;
+
+      assign replay_row = channel_row({LANE, c[0]}, replay_base);
+      assign accumulate_row = channel_row({LANE, c[0]}, accumulate_base);
+
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          replay_update[c][v] <= 1'b0;
+        end else if (replay_load) begin
+          replay_update[c][v] <= !replay_row[2];
+        end
       end
+
+      // coefficient of the class's channel, zero outside the band
+      always_ff @(posedge clk) begin
+        if (accumulate_select) begin
+          select_coefficient[c][v] <= accumulate_row[2] ? 10'd0
+                                      : coefficient(accumulate_record, coefficient_index({LANE, c[0]}, accumulate_base));
+        end
+      end
+
+      assign view_error[c][v] = accumulate_slot ? read_words[c][v][47:32] : read_words[c][v][15:0];
+      assign view_weight[c][v] = accumulate_slot ? read_words[c][v][55:48] : read_words[c][v][23:16];
     end
 
     // replay: a * step in four slices of a, summed in pairs, then r = round(a * step / 1024) half up.
-    // The record and the step hold still from the frame decision to the write, so these stages run every
-    // cycle and r is ready for phase 2 without an enable from the sequencer.
+    // The record and the step hold still from the frame decision to the second class's input, so these stages
+    // run every cycle without an enable from the sequencer.
     logic [9:0]         replay_coefficient;
     logic signed [20:0] slice_0;
     logic signed [20:0] slice_1;
@@ -106,7 +137,7 @@ module mac_lane
     logic signed [23:0] pair_low;
     logic signed [22:0] pair_high;
 
-    assign replay_coefficient = coefficient(replay_record, coefficient_index(LANE, replay_base));
+    assign replay_coefficient = coefficient(replay_record, coefficient_index(replay_class, replay_base));
 
     always_ff @(posedge clk) begin
       slice_0 <= $signed({1'b0, replay_coefficient[2:0]}) * step;
@@ -123,48 +154,47 @@ module mac_lane
     always_ff @(posedge clk) begin
       replay_rounded[v] <= 18'(($signed({pair_high, 6'd0}) + pair_low + 29'sd511) >>> 10);
     end
-
-    // coefficient of the lane's channel, zero outside the band
-    always_ff @(posedge clk) begin
-      if (accumulate_select) begin
-        select_coefficient[v] <= accumulate_row[2] ? 10'd0 : coefficient(accumulate_record, coefficient_index(LANE, accumulate_base));
-      end
-    end
-
-    assign view_error[v] = accumulate_slot ? read_words[v][47:32] : read_words[v][15:0];
-    assign view_weight[v] = accumulate_slot ? read_words[v][55:48] : read_words[v][23:16];
   end
 
-  // accumulation: the even view in the cycle after the read, the odd view in the next, while the
-  // read register still holds the pair
+  // accumulation: four elements in consecutive cycles, the first class's even and odd view from the cycle
+  // after its read, then the second class's, whose banks read one cycle later; each read register holds its
+  // pair until the banks' next replay read
   always_ff @(posedge clk) begin
     if (reset) begin
-      odd_pending <= 1'b0;
+      element_pending <= '0;
     end else begin
-      odd_pending <= accumulate_capture;
+      element_pending <= {element_pending[1:0], accumulate_capture};
+    end
+  end
+
+  // the sequencer loads the next beat's coefficients before the second class is taken, so they wait here
+  always_ff @(posedge clk) begin
+    if (accumulate_capture) begin
+      held_coefficient <= {select_coefficient[1][1], select_coefficient[1][0], select_coefficient[0][1]};
+      held_last <= accumulate_last;
+    end
+  end
+
+  assign element_coefficient = {held_coefficient, select_coefficient[0][0]};
+
+  always_comb begin
+    element = 2'd3;
+    if (accumulate_capture) begin
+      element = 2'd0;
+    end else if (element_pending[0]) begin
+      element = 2'd1;
+    end else if (element_pending[1]) begin
+      element = 2'd2;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accumulate_capture) begin
-      odd_coefficient <= select_coefficient[1];
-      odd_last <= accumulate_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accumulate_capture) begin
-      a_error <= view_error[0];
-      a_weight <= view_weight[0];
-      a_coefficient <= select_coefficient[0];
-      a_first <= accumulate_first;
-      a_last <= 1'b0;
-    end else if (odd_pending) begin
-      a_error <= view_error[1];
-      a_weight <= view_weight[1];
-      a_coefficient <= odd_coefficient;
-      a_first <= 1'b0;
-      a_last <= odd_last;
+    if (accumulate_capture || |element_pending) begin
+      a_error <= view_error[element[1]][element[0]];
+      a_weight <= view_weight[element[1]][element[0]];
+      a_coefficient <= element_coefficient[element];
+      a_first <= accumulate_capture && accumulate_first;
+      a_last <= element_pending[2] && held_last;
     end
   end
 
@@ -219,7 +249,7 @@ module mac_lane
       d_valid <= 1'b0;
       sums_valid <= 1'b0;
     end else begin
-      a_valid <= accumulate_capture || odd_pending;
+      a_valid <= accumulate_capture || |element_pending;
       b_valid <= a_valid;
       c_valid <= b_valid;
       d_valid <= c_valid;

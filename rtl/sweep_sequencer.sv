@@ -88,7 +88,7 @@ module sweep_sequencer
   assign last_frame = accumulating ? pairs : pairs - 8'd1;
 
   // frame decision: in a waiting cycle, or in the last phase of a frame
-  assign decide = state == WAIT || (state == RUN && phase == 2'd2);
+  assign decide = state == WAIT || (state == RUN && phase == 2'd3);
   assign next_frame = frame + 8'd1;
   assign later_frame = frame + 8'd2;
 
@@ -145,7 +145,7 @@ module sweep_sequencer
           frame <= first_frame - 8'd1;
         end
         default: begin
-          if (state == RUN && phase != 2'd2) begin
+          if (state == RUN && phase != 2'd3) begin
             phase <= phase + 2'd1;
           end else if (go) begin
             state <= RUN;
@@ -229,7 +229,8 @@ module sweep_sequencer
     end
   end
 
-  // record copies for the west and east sides, loaded at the same edge, as the held beat in the port
+  // one record copy for each lane, loaded at the same edge, as the held beat in the port; the bank channels on
+  // a lane's side form their rows from its copy
   for (genvar side = 0; side < 2; side++) begin : gen_side
     (* keep *)
     always_ff @(posedge clk) begin
@@ -239,7 +240,7 @@ module sweep_sequencer
     end
   end
 
-  // bank addresses: row of the lane's channel, then view quad, from the records of the bank's side
+  // bank addresses: row of the bank's class's channel, then view quad, from the records of the bank's lane
   for (genvar b = 0; b < 8; b++) begin : gen_address
     logic [3:0] replay_base;
     logic [3:0] accumulate_base;
@@ -264,7 +265,8 @@ module sweep_sequencer
 
   assign beat_taken = go && next_accumulate;
 
-  // bank phases: replay read, accumulation read, replay write
+  // bank phases of the first class of each lane: replay read, accumulation read, replay write, free; the banks
+  // of the second class take the same access one cycle later (band_store)
   always_comb begin
     sweep_enable_next = 1'b0;
     sweep_write_next = 1'b0;

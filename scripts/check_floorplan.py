@@ -518,7 +518,7 @@ COPY_WIDTH = 128
 # flops of the unused field
 RECORD_USED = 44
 SIDED_ENDPOINTS = [
-    (r"gen_lane\\?\[(\d)\\?\]", lambda lane: lane // 2),
+    (r"gen_lane\\?\[(\d)\\?\]", lambda lane: lane),
     (r"u_band_store\.sweep_address\\?\[(\d+)\\?\]", lambda bit: (bit // 8 % 4) // 2),
     (r"u_sweep_sequencer\.replay_address\\?\[(\d+)\\?\]", lambda bit: (bit // 8 % 4) // 2),
     (r"u_band_store\.gen_bank\\?\[(\d)\\?\]", lambda bank: (bank % 4) // 2),

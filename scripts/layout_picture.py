@@ -11,8 +11,8 @@ parser.add_argument("--width", type=int, default=1000)
 arguments = parser.parse_args()
 
 names = {
-    "macro": "SRAM macros", "gen_lane[0]": "lane 0", "gen_lane[1]": "lane 1", "gen_lane[2]": "lane 2",
-    "gen_lane[3]": "lane 3", "u_band_store": "band store", "u_column_store": "column store",
+    "macro": "SRAM macros", "gen_lane[0]": "lane 0", "gen_lane[1]": "lane 1",
+    "u_band_store": "band store", "u_column_store": "column store",
     "u_voxel_store": "voxel store", "u_prior_unit": "prior unit", "u_update_unit": "update unit",
     "u_lane_reduction": "lane reduction", "u_sweep_sequencer": "sweep sequencer", "u_coef_port": "coefficient port",
     "u_band_in_port": "band in port", "u_band_out_port": "band out port", "u_vox_in_port": "voxel in port",
@@ -20,8 +20,8 @@ names = {
     "other": "inserted, shared, taps",
 }
 colours = {
-    "macro": 0x404040, "gen_lane[0]": 0xd62728, "gen_lane[1]": 0xff7f0e, "gen_lane[2]": 0x2ca02c,
-    "gen_lane[3]": 0x1f77b4, "u_band_store": 0x9467bd, "u_column_store": 0x8c564b, "u_voxel_store": 0xe377c2,
+    "macro": 0x404040, "gen_lane[0]": 0xd62728, "gen_lane[1]": 0x1f77b4,
+    "u_band_store": 0x9467bd, "u_column_store": 0x8c564b, "u_voxel_store": 0xe377c2,
     "u_prior_unit": 0xbcbd22, "u_update_unit": 0x17becf, "u_lane_reduction": 0x7f7f7f,
     "u_sweep_sequencer": 0xaec7e8, "u_coef_port": 0xffbb78, "u_band_in_port": 0x98df8a,
     "u_band_out_port": 0xff9896, "u_vox_in_port": 0xc5b0d5, "u_vox_out_port": 0xc49c94,

@@ -9,8 +9,6 @@ import openroad
 UNITS = [
     ("lane 0", "gen_lane[0].u_lane."),
     ("lane 1", "gen_lane[1].u_lane."),
-    ("lane 2", "gen_lane[2].u_lane."),
-    ("lane 3", "gen_lane[3].u_lane."),
     ("lane reduction", "u_lane_reduction."),
     ("update unit", "u_update_unit."),
     ("prior unit", "u_prior_unit."),

@@ -91,7 +91,7 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# sustained workload: cycles per super-voxel at four lanes
+# sustained workload: cycles per super-voxel, held at the four-lane bound, which two lanes meet
 [[goal]]
 figure = "bench_sv_cycles"
 max = 40000

@@ -1,4 +1,5 @@
-# experiment: the 20 worst setup endpoints at the slow corner on the global route
+# experiment: the 20 worst setup endpoints at the slow corner on the global route, or with PATHS_STAGE=place on
+# the placed database with ideal clocks, and where each lane's named cells lie
 # the guides file gives no parasitics (GRT-0008), so the stage's database is routed again in the session
 # run from the project root with the flow's Makefile, FLOW_VARIANT=base and the build's WORK_HOME:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=BUILD/icd_engine RUN_SCRIPT=THIS_FILE \
@@ -9,13 +10,20 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $file
   }
 }
-read_db $::env(RESULTS_DIR)/5_1_grt.odb
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-estimate_parasitics -global_routing
+if {[info exists ::env(PATHS_STAGE)] && $::env(PATHS_STAGE) eq "place"} {
+  read_db $::env(RESULTS_DIR)/3_place.odb
+  read_sdc $::env(RESULTS_DIR)/3_place.sdc
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+  set_propagated_clock [all_clocks]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(FASTROUTE_TCL)
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+}
 set_case_analysis 0 [get_ports scan_en]
 
 puts [format "worst setup slow %.2f ps, violations %d" [sta::worst_slack -max -corner slow] \
@@ -23,5 +31,28 @@ puts [format "worst setup slow %.2f ps, violations %d" [sta::worst_slack -max -c
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
   puts [format "%8.2f %-60s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
+}
+
+# lane spread
+set block [ord::get_db_block]
+foreach lane {0 1} {
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[string match "gen_lane\\\[$lane\\\].*" [string map {\\ ""} [$inst getName]]]} {
+      set box [$inst getBBox]
+      lappend xs [expr {[$box xMin] / 1000.0}]
+      lappend ys [expr {[$box yMin] / 1000.0}]
+    }
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set n [llength $xs]
+  if {$n == 0} {
+    error "no named cells of lane $lane"
+  }
+  puts [format "lane %d: %d named cells, x 10/50/90%% %.1f %.1f %.1f, y %.1f %.1f %.1f" $lane $n \
+    [lindex $xs [expr {$n / 10}]] [lindex $xs [expr {$n / 2}]] [lindex $xs [expr {9 * $n / 10}]] \
+    [lindex $ys [expr {$n / 10}]] [lindex $ys [expr {$n / 2}]] [lindex $ys [expr {9 * $n / 10}]]]
 }
 report_checks -path_delay max -corner slow -format full -fields {fanout cap slew}
