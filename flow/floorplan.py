@@ -167,11 +167,12 @@ def outline(db, block, out):
           f"and a channel of {BANK_CHANNEL:g}), middle column {middle:.2f} (two buffers of "
           f"{microns(block, column.getWidth())} with pin strips of {strip:.2f})")
     if width < needed:
-        # the aspect gives way: the core takes the least width and the height that keeps 53%
+        # the aspect gives way: the core takes the least width, and its height is rounded up so that the cells
+        # and macros take no more than 53%
         width = snap_up(needed, OUTLINE_GRID)
-        height = snap(core_area / width, OUTLINE_GRID)
+        height = snap_up(core_area / width, OUTLINE_GRID)
         print(f"floorplan: the core widens to {width} um for the north edge, and its height of {height} um keeps "
-              f"{UTILIZATION:.0%}, an aspect of {width / height:.2f}:1")
+              f"the cells and macros within {UTILIZATION:.0%}, an aspect of {width / height:.2f}:1")
     print(f"floorplan: core {width} x {height} um at {100 * (cell_area + macro_area) / (width * height):.1f}%")
     if height < microns(block, bank.getHeight() + column.getHeight()):
         fail(f"floorplan: core height {height} um holds no column buffer below the banks")

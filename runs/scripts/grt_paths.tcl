@@ -1,5 +1,6 @@
 # experiment: the 20 worst setup endpoints at the slow corner on the global route, or with PATHS_STAGE=place on
-# the placed database with ideal clocks, and where each lane's named cells lie
+# the placed database with ideal clocks, the worst paths from the column buffers into the record copies, and where
+# each lane's named cells lie
 # the guides file gives no parasitics (GRT-0008), so the stage's database is routed again in the session
 # run from the project root with the flow's Makefile, FLOW_VARIANT=base and the build's WORK_HOME:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=BUILD/icd_engine RUN_SCRIPT=THIS_FILE \
@@ -31,6 +32,26 @@ puts [format "worst setup slow %.2f ps, violations %d" [sta::worst_slack -max -c
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
   puts [format "%8.2f %-60s %s" [get_property $path slack] [get_full_name [get_property $path startpoint]] \
     [get_full_name [get_property $path endpoint]]]
+}
+
+# column buffer read words into each lane's record copy
+foreach buffer {0 1} {
+  set ram [get_cells "u_column_store.gen_buffer\\\[$buffer\\\].u_buffer.u_ram"]
+  foreach copy {0 1} {
+    set flops {}
+    foreach flop [get_cells u_sweep_sequencer.replay_records*] {
+      regexp {replay_records\[(\d+)\]} [get_full_name $flop] -> bit
+      if {$bit / 128 == $copy} {
+        lappend flops $flop
+      }
+    }
+    if {[llength $flops] == 0 || [llength $ram] != 1} {
+      error "no record copy $copy or column buffer $buffer"
+    }
+    set path [find_timing_paths -path_delay max -corner slow -from $ram -to $flops]
+    puts [format "column buffer %d to record copy %d: %d flops, worst setup %.2f ps" $buffer $copy [llength $flops] \
+      [get_property $path slack]]
+  }
 }
 
 # lane spread
