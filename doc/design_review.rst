@@ -275,7 +275,7 @@ the lane count against the planned size.
        four-lane engine of release 1.1 has 86,710 placed cells without taps (82,977 synthesized), 73% over the
        planned 50,000, and about 58% of its synthesized cells are in the lanes. Two lanes come nearest the
        planned size and meet the 40,000-cycle bound.
-     - LANES = 2, a fixed constant. The two-lane RTL synthesizes to 59,877 cells (trial synthesis, 1_synth,
+     - LANES = 2, a fixed constant. The two-lane RTL synthesizes to 59,867 cells (trial synthesis, 1_synth,
        2026-12-24).
      - Trial synthesis and unit cell counts (`make unit-cells`) of the two-lane design. Bench test=workload
        case=workload, FIGURE sv_cycles (37,286 cycles on the two-lane RTL against 40,000).

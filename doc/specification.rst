@@ -12,7 +12,7 @@ subtract the step's projection from the errors in the band. At the end the band 
 the engine.
 
 The accelerator holds 32 engines. The engine is hardened as one flat ASAP7 block named ``icd_engine`` at 1.0 GHz,
-with ten SRAM macros. About 50,000 placed cells were planned, an estimate. The two-lane RTL synthesizes to 59,877
+with ten SRAM macros. About 50,000 placed cells were planned, an estimate. The two-lane RTL synthesizes to 59,867
 cells (trial synthesis of 2026-12-24), and the specification's limit is 100,000. Ports, stream formats and
 registers are specified in the Simpsonite-ICD Engine Interface. Other figures in this document are planned or
 estimated unless they name the run that measured them. Measured figures are kept in the run records and the
@@ -461,7 +461,7 @@ start and done handling, which the model's count leaves out.
 The lane count is a fixed constant (LANES in icd_pkg). Two to eight lanes are accepted after trial synthesis, and
 the count is set nearest the planned size of about 50,000 cells. Releases 1.0 and 1.1 were built with
 four lanes and came to 82,977 synthesized cells, about 58% of them in the lanes. The trial synthesis of the
-two-lane RTL (the flow's yosys step, 1_synth, 2026-12-24) gives 59,877 cells. Halving the lanes lengthens the frame
+two-lane RTL (the flow's yosys step, 1_synth, 2026-12-24) gives 59,867 cells. Halving the lanes lengthens the frame
 from three cycles to four rather than six, because the banks, with two reads and one write a frame, bound the
 four-lane frame. Two lanes therefore still meet the bound of 40,000 cycles. For the same reason eight lanes would
 add area and no rate, and they are not built.
@@ -643,10 +643,9 @@ middle column of 80.26 um. The middle column holds the two column buffers of 33.
 6.88 um on its outer edge. A strip is the area of the buffer's pin registers and hold buffers at 60% density over
 the buffer's 46.8 um height. The aspect ratio therefore gives way. The core widens to 254.88 um, a multiple of the
 2.16 um outline grid, and its height is rounded up to 120.96 um so that cells and macros take no more than 53%
-(52.5%), an aspect of 2.11:1. The die is 263.52
-by 129.6 um (34,152 um\ :sup:`2`) with the core 4.32 um inside its edge, against 276.48 by 142.56 um
-(39,415 um\ :sup:`2`) in release 1.1. Cells then fill about a third of the free area, which leaves room for the
-clock tree, hold buffers and timing repair.
+(52.5%), an aspect of 2.11:1. The die is 263.52 by 129.6 um (34,152 um\ :sup:`2`) with the core 4.32 um inside its
+edge, against 276.48 by 142.56 um (39,415 um\ :sup:`2`) in release 1.1. Cells then fill about a third of the free
+area, which leaves room for the clock tree, hold buffers and timing repair.
 
 .. list-table::
    :header-rows: 1

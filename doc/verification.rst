@@ -63,10 +63,9 @@ port's bench makes 679 checks of the register map, the handshakes and the reset 
 Mutants
 -------
 
-The sign-off tool's mutant draw catches 27 of 30 mutants over all modules and 19 of 20 in control logic
-(sign-off run on the RTL of commit 0530e5f, and again on the RTL with the record copies of commit d637ff9 with the
-same four kinds of survivor; the beat bit now names the net accumulate_record[47] at column buffer 1). Four
-survive, and no legal stimulus can show them:
+The sign-off tool's mutant draw on the two-lane RTL catches 28 of 30 mutants over all modules and 19 of 20 in
+control logic (mutants check of ``make test-bench`` in CI of commit 75e9b19). Three survive, and no legal stimulus
+can show them:
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +76,15 @@ survive, and no legal stimulus can show them:
    * - Reset value of column_write in coef_port inverted
      - The column buffer is written with the held word while the core reset lasts. Every word of a buffer is
        written again by the next voxel that uses it before the replay reads it, so nothing reaches a port.
-   * - Coefficient beat bit 111 stuck at 0 at the column buffer's write data
+   * - Coefficient beat bit 111 stuck at 0 at column buffer 1's write data (the draw names the net
+       accumulate_record[47] of lane 0)
      - Bit 111 is bit 47 of the odd view's record, in the field (bits 63:44) that the specification ignores.
-   * - Reset term of odd_pending in mac_lane removed
-     - A reset of the minimum length of four cycles clears the flag by itself one cycle later, and the next
-       voxel's first capture restarts the sums.
    * - Reset term of flight_valid in band_out_port removed
      - The two-stage flag shifts in zeros while the registered reset holds the read requests low, so it is
        empty after two of the four reset cycles.
+
+The four-lane RTL of releases 1.0 and 1.1 left a fourth survivor, the reset term of odd_pending in mac_lane,
+which the two-lane lane no longer has. The bench is locked, so no survivor has a new test.
 
 The divider's overflow test (dividend bits 31:16 against the divisor) survived the first draw because a
 remainder that starts above the divisor saturates every quotient digit. The r5_curvature case now has a
@@ -93,10 +93,11 @@ quotient whose first remainder wraps to zero, which the mutant turns into 50,062
 Coverage
 --------
 
-All runs together cover 99.73% of the RTL's lines and 99.68% of its branches, which is 738 of 740 lines and
-309 of 310 branches (sign-off coverage check on the RTL of commit 0530e5f with the r4_positive case). The one
-branch not reached is the saturation of the curvature in lane_reduction. It cannot occur, since the largest
-curvature with the largest prior, 273,538,083,840, lies below 2^39. CI runs the coverage check on every landing.
+All runs together cover 99.73% of the two-lane RTL's lines and 99.69% of its branches, which is 749 of 751 lines
+and 320 of 321 branches (coverage check of ``make test-bench`` in CI of commit 75e9b19). The four-lane RTL of
+commit 0530e5f gave 738 of 740 lines and 309 of 310 branches with the same branch left out. The one branch not
+reached is the saturation of the curvature in lane_reduction. It cannot occur, since the largest curvature with the
+largest prior, 273,538,083,840, lies below 2^39. CI runs the coverage check on every landing.
 
 The positive saturation of the gradient is reached by legal inputs. One element adds at most 255 · 1023 · 32,767
 = 8,547,763,455 to G, and the prior moves the total by at most 65,535 · 262,140 = 17,179,344,900 either way. A

@@ -277,6 +277,9 @@ the core area, so four lanes give about 9% more super-voxels per unit of core ar
 four-cycle frame. Eight lanes add no rate, because the banks bound the frame at two reads and one write, and
 were not tried.
 
+Release 2.0 builds the two-lane engine instead, since the specification asks for the lane count nearest the
+planned size and gives the rate only as a bound (``runs/release-2.0.rst``).
+
 Timing
 ------
 

@@ -1,0 +1,157 @@
+Release 2.0
+===========
+
+Release 2.0 is the engine with two lanes. Releases 1.0 and 1.1 had four lanes and synthesized to 82,977 cells, 73%
+over the planned size of about 50,000, with 58% of the cells in the lanes. The specification accepts two to eight
+lanes after trial synthesis and asks for the count that comes nearest the planned size. The trial synthesis
+record (``runs/synthesis-trial.rst``, Two lanes) estimated about 61,000 cells for two lanes, before the logic that
+chooses between a lane's two classes, and about 37,300 cycles per super-voxel on the sustained workload. Two
+lanes therefore meet the bound of 40,000 cycles that the specification sets for four lanes, because the banks and
+not the lanes bound the frame. The record's case for four lanes rested on voxel rate per core area. The
+specification gives the rate as a bound, which two lanes meet, and the accelerator's 32 engines are planned
+around the planned size, so the core area is what the chip spends. The repository holds the two-lane engine
+alone, and release 1.1 stays buildable from commit b55af11.
+
+The change follows the plan's Units, Schedule and Floorplan sections as written for two lanes and the review of
+the two-lane plan (``doc/design_review.rst``, Review of the two-lane engine, findings T1 to T7).
+
+RTL
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - icd_pkg
+     - LANES is the constant 2, and the channel selection takes a class rather than a lane
+   * - sweep_sequencer
+     - Four-cycle frame, with phase 3 free for the first class's banks
+   * - band_store
+     - The banks of each lane's second class (1, 3, 5 and 7) take every sweep access one register later
+   * - mac_lane
+     - Two copies. The replay datapath takes the first class at the frame decision and the second one cycle
+       later. The accumulation chain takes four elements a frame and holds the coefficients of the last three.
+   * - lane_reduction
+     - Two lane sums and the prior in one exact sum, one stage less than the four-lane pairwise sum
+   * - icd_engine
+     - Two lanes, wired to banks 2k, 2k + 1, 4 + 2k and 5 + 2k
+
+The record copies and the held-beat copies of release 1.1 stay, now one for each lane. The reference model's
+schedule constants follow the four-cycle frame, and ``model/make_cases.py`` wrote the cases' cycle counts again
+(no other case file changed).
+
+The sign-off bench (``make test-bench``, commit 75e9b19) passed all 16 of its items on the RTL, bit-exact in
+every run: 37,286 cycles per super-voxel on the sustained workload (FIGURE sv_cycles, bound 40,000, plan about
+37,300) and a worst update latency of 36 cycles in every run (FIGURE update_latency, bound 40, plan about 35).
+The extra cycle against the plan is the wait from a beat's acceptance to the start of its frame, three cycles
+with four-cycle frames (``doc/specification.rst``, Step path).
+
+Cells by unit
+-------------
+
+``scripts/unit_cells.py`` on the synthesis of release 1.1 (commit b55af11, synthesized again for this table)
+and of release 2.0 (clean run F's 1_synth.odb), cells without taps, end caps and fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1, cells
+     - release 1.1, um2
+     - release 2.0, cells
+     - release 2.0, um2
+   * - lanes
+     - 41,105 (four)
+     - 4,775
+     - 21,834 (two)
+     - 2,535
+   * - lane reduction
+     - 6,244
+     - 734
+     - 2,894
+     - 338
+   * - update unit
+     - 2,801
+     - 328
+     - 2,806
+     - 328
+   * - prior unit
+     - 6,783
+     - 710
+     - 6,682
+     - 699
+   * - voxel store
+     - 6,846
+     - 869
+     - 6,870
+     - 870
+   * - band store
+     - 5,905
+     - 665
+     - 5,737
+     - 661
+   * - column store
+     - 54
+     - 7
+     - 54
+     - 7
+   * - band in port
+     - 531
+     - 76
+     - 527
+     - 76
+   * - band out port
+     - 3,704
+     - 426
+     - 3,700
+     - 425
+   * - coefficient port
+     - 2,129
+     - 279
+     - 2,094
+     - 276
+   * - voxel in port
+     - 264
+     - 38
+     - 265
+     - 38
+   * - voxel out port
+     - 3,921
+     - 423
+     - 3,936
+     - 427
+   * - register port
+     - 437
+     - 50
+     - 430
+     - 50
+   * - sweep sequencer
+     - 2,005
+     - 258
+     - 1,813
+     - 244
+   * - engine control
+     - 228
+     - 28
+     - 211
+     - 24
+   * - shared logic, tie cells and scan ports
+     - 20
+     - 1
+     - 14
+     - 1
+   * - total
+     - 82,977
+     - 9,667
+     - 59,867
+     - 6,999
+
+The synthesis comes to 59,867 cells, within the aim of about 65,000 and 20% over the planned 50,000. Each
+two-lane lane holds about 10,900 cells against about 10,300 at four lanes. The extra 6% is the selection of a
+second class: four coefficients selected a frame instead of two, three held coefficients, the class multiplexer
+in front of each replay datapath and the four-way multiplexer in front of the accumulation chain. The lane
+reduction halves, since it registers two lane sums instead of four and has one adder stage instead of two. The
+other units keep their size within 10%, since the lane count does not reach them. The prior unit (6,682 cells)
+and the voxel store (6,870) remain the largest units after the lanes. They hold the 100 voxels of the store in
+flip-flops and the multiplexers that read five of them at once, which the specification's prior needs.

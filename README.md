@@ -45,7 +45,7 @@ the macro power that the specification states: sign-off marks these figures as e
 The head holds the two-lane engine of release 2.0, which is not yet signed off. Release 1.1 at commit b55af11 is
 the signed-off four-lane design, and every figure in the picture and the table above comes from its clean run E.
 The head's RTL passed the sign-off bench (all 16 items, 37,286 cycles per super-voxel and a worst update latency
-of 36 cycles) and synthesizes to 59,877 cells, and its outline is derived from that synthesis
+of 36 cycles) and synthesizes to 59,867 cells, and its outline is derived from that synthesis
 (`doc/specification.rst`, Floorplan). The layout of the two-lane engine has not yet been signed off.
 
 Release 1.1 adds a copy of the replay record and of the held coefficient beat for each side of the core
