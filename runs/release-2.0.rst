@@ -50,8 +50,8 @@ with four-cycle frames (``doc/specification.rst``, Step path).
 Cells by unit
 -------------
 
-``scripts/unit_cells.py`` on the synthesis of release 1.1 (commit b55af11, synthesized again for this table)
-and of release 2.0 (clean run F's 1_synth.odb), cells without taps, end caps and fill:
+``scripts/unit_cells.py`` counts the cells of each unit, without taps, end caps and fill. The synthesis of
+release 1.1 (commit b55af11, synthesized again for this table) and of release 2.0 (clean run F's 1_synth.odb):
 
 .. list-table::
    :header-rows: 1
@@ -155,3 +155,154 @@ reduction halves, since it registers two lane sums instead of four and has one a
 other units keep their size within 10%, since the lane count does not reach them. The prior unit (6,682 cells)
 and the voxel store (6,870) remain the largest units after the lanes. They hold the 100 voxels of the store in
 flip-flops and the multiplexers that read five of them at once, which the specification's prior needs.
+
+The placed databases count as follows: release 1.1's flow at commit b55af11 placed again for this table (4
+threads), and clean run F (8 threads). The repair buffers are those of the placement's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - release 1.1, placed cells
+     - release 1.1, um2
+     - release 2.0, placed cells
+     - release 2.0, um2
+   * - lanes
+     - 39,859 (four)
+     - 4,852
+     - 21,107 (two)
+     - 2,571
+   * - lane reduction
+     - 6,061
+     - 776
+     - 2,811
+     - 358
+   * - update unit
+     - 2,618
+     - 336
+     - 2,625
+     - 336
+   * - prior unit
+     - 6,346
+     - 691
+     - 6,223
+     - 676
+   * - voxel store
+     - 6,330
+     - 949
+     - 6,367
+     - 951
+   * - band store
+     - 5,612
+     - 683
+     - 5,450
+     - 681
+   * - column store
+     - 53
+     - 7
+     - 53
+     - 7
+   * - band in port
+     - 498
+     - 85
+     - 495
+     - 85
+   * - band out port
+     - 3,421
+     - 448
+     - 3,415
+     - 447
+   * - coefficient port
+     - 1,878
+     - 292
+     - 1,866
+     - 291
+   * - voxel in port
+     - 250
+     - 43
+     - 250
+     - 43
+   * - voxel out port
+     - 3,430
+     - 392
+     - 3,433
+     - 396
+   * - register port
+     - 384
+     - 51
+     - 380
+     - 51
+   * - sweep sequencer
+     - 1,397
+     - 203
+     - 1,266
+     - 195
+   * - engine control
+     - 138
+     - 22
+     - 159
+     - 22
+   * - repair buffers (place, input, output, wire and load_slew)
+     - 4,006
+     - 356
+     - 3,568
+     - 314
+   * - shared logic, tie cells, scan ports and lockup latches
+     - 36
+     - 3
+     - 35
+     - 3
+   * - total
+     - 82,317
+     - 10,188
+     - 59,503
+     - 7,427
+
+Placement and global route
+--------------------------
+
+Clean run F (commit 75e9b19, below) was read at placement and global route before its detailed route, with
+``runs/scripts/grt_paths.tcl`` on copies of its 3_place.odb and 5_1_grt.odb (the 20 worst setup endpoints at SS
+in func, with scan_en at 0 as sign-off holds it). The release 1.1 figures come from the run with the record
+copies in ``runs/record-copies.rst``, the same script on the four-lane floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - worst setup at placement, ideal clocks
+     - not read
+     - +53.5 ps, voxel out port data
+   * - worst setup at global route (grt_paths.tcl)
+     - -18.4 ps, lane 3 replay_rounded to bank 7 write data
+     - -17.5 ps, engine_control state to bank 0 write data (5 endpoints below zero)
+   * - global route wire length
+     - 679,911 um
+     - 574,333 um
+   * - global route overflow and usage
+     - none
+     - none, 19.8% (M2 33.0%, M3 26.2%)
+   * - mean insertion at global route, SS, core_clk and axi_clk
+     - not read
+     - 320.2 and 320.6 ps
+
+The five endpoints below zero are the load multiplexer of bank 0's write data, selected by the engine control's
+state at the middle of the north edge. The next are bank 4's write word from its read register (+12.3 ps) and
+the voxel out port's data (+19.9 ps). The worst setup into either lane's registers is +78.8 ps and out of them
++65.2 ps (lane 0's replay_rounded into bank 5's write data), so no lane path is among the 20 worst.
+
+Review finding T1 asked for the paths from both column buffers' read data to both lanes' record copies. They
+have +315 to +524 ps at global route and +436 to +535 ps at placement, far from the worst, so the buffers' read
+words are not registered beside their edges.
+
+The router found no overflow, so it wrote no congestion map. The picture of the placed database
+(``runs/placed-2.0.png``, drawn by ``make picture``'s two scripts from run F's 3_place.odb) shows lane 1 as one
+group south-east of the column buffers, below bank pairs 2 and 3, with the update unit inside it. Lane 0 is in two
+groups. Its replay datapaths and the front of its accumulation chain lie below bank pairs 0 and 1. The back of its
+accumulation chain, the products and the sums (292 of its 724 registers), lies north of the column buffers between
+the two bank groups, beside the lane reduction that its sums feed and the prior unit, which the placer also put
+there rather than south of the buffers as the plan has it. Since the split costs no timing at global route, and the
+three guides tried on the four-lane engine (``runs/lane-placement.rst``) lengthened the worst path or failed to
+place, no lane guide was run on the two-lane engine.

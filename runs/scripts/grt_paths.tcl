@@ -75,5 +75,16 @@ foreach lane {0 1} {
   puts [format "lane %d: %d named cells, x 10/50/90%% %.1f %.1f %.1f, y %.1f %.1f %.1f" $lane $n \
     [lindex $xs [expr {$n / 10}]] [lindex $xs [expr {$n / 2}]] [lindex $xs [expr {9 * $n / 10}]] \
     [lindex $ys [expr {$n / 10}]] [lindex $ys [expr {$n / 2}]] [lindex $ys [expr {9 * $n / 10}]]]
+  set registers {}
+  foreach cell [get_cells gen_lane*] {
+    if {[string match "gen_lane\\\[$lane\\\].*" [get_full_name $cell]]} {
+      lappend registers $cell
+    }
+  }
+  foreach {direction side} {-to into -from "out of"} {
+    set path [find_timing_paths -path_delay max -corner slow $direction $registers]
+    puts [format "lane %d: worst setup %s its registers %.2f ps, %s to %s" $lane $side [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
 }
 report_checks -path_delay max -corner slow -format full -fields {fanout cap slew}
