@@ -40,7 +40,8 @@ ROUTE_SOURCES = flow/config.mk flow/global_route.tcl
 FINISH_SOURCES = flow/config.mk flow/final_report.tcl
 FRESH_TIMING_SOURCES = eco/fresh_timing.tcl eco/corner_timing.tcl eco/load_extracted.tcl constraints/func.sdc \
   constraints/shift.sdc
-FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl $(FRESH_TIMING_SOURCES)
+FIX_SOURCES = flow/config.mk flow/final_report.tcl eco/load_routed.tcl eco/timing_fix.tcl eco/root_delay.tcl \
+  $(FRESH_TIMING_SOURCES)
 LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl eco/typical_leakage.tcl \
   $(FRESH_TIMING_SOURCES)
 

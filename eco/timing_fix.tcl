@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
 # input 11.6 ps at sign-off, which the repair's own timing did not see (runs/clean-run.rst).
 remove_fillers
 global_route -start_incremental
+
+# axi_clk root delay against the routed tree
+source [file dirname [info script]]/root_delay.tcl
+
 repair_design -verbose
 repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -verbose
@@ -86,6 +90,10 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+# the root delay's port net reaches the next buffer now
+if {$root_removed > 0} {
+  dict set touched [$port_net getName] $port_net
 }
 puts "cells changed: [llength $changed], nets routed again: [dict size $touched]"
 dict for {name net} $touched {
