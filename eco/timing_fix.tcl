@@ -35,8 +35,10 @@ global_route -start_incremental
 source [file dirname [info script]]/root_delay.tcl
 
 repair_design -verbose
-repair_timing -setup -skip_pin_swap -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -verbose
+# setup repair sizes and swaps Vt only. Its buffering builds each net's tree from the global routes, which the
+# routed database does not keep, and in clean run F it stopped on a repair buffer's net of six loads (RSZ-0074).
+repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack repaired
 

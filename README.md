@@ -2,16 +2,17 @@
 
 The Simpsonite-ICD engine is the super-voxel coordinate-descent engine of a model-based CT reconstruction
 accelerator, one of 32 in the chip. It loads a super-voxel's sinogram band into eight SRAM banks, takes one
-system-matrix column per voxel from the coefficient stream, and updates the 64 voxels of the super-voxel in
-raster order with four multiply-accumulate lanes, a quadratic prior, a 16-bit divider and a replay that
-subtracts each step's projection from the band. It is hardened as one flat ASAP7 block, `icd_engine`, at
-1.0 GHz with ten SRAM macros.
+system-matrix column per voxel from the coefficient stream, and updates the 64 voxels of the super-voxel in raster
+order with two multiply-accumulate lanes, a quadratic prior, a 16-bit divider and a replay that subtracts each
+step's projection from the band. It is hardened as one flat ASAP7 block, `icd_engine`, at 1.0 GHz with ten SRAM
+macros.
 
 ![Final layout: bank pairs along the north edge, column buffers in the middle, cells coloured by unit](runs/final.png)
 
-The picture is the final database of clean run E, after its leakage recovery ECO (`runs/release-1.1.rst`): macros
-in dark grey, and each cell in its unit's colour, by name for registers and by connection for the flat logic.
-Inserted buffers, the clock tree, logic shared between units and taps are light grey.
+The picture is the final database of release 1.1's four-lane engine, clean run E, after its leakage recovery ECO
+(`runs/release-1.1.rst`): macros in dark grey, and each cell in its unit's colour, by name for registers and by
+connection for the flat logic. Inserted buffers, the clock tree, logic shared between units and taps are light
+grey.
 
 ## Targets and results
 
