@@ -35,10 +35,11 @@ global_route -start_incremental
 source [file dirname [info script]]/root_delay.tcl
 
 repair_design -verbose
-# setup repair sizes and swaps Vt only. Its buffering builds each net's tree from the global routes, which the
-# routed database does not keep, and in clean run F it stopped on a repair buffer's net of six loads (RSZ-0074).
-repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# setup repair sizes and swaps Vt only. Buffering, buffer removal and cloning build a net's tree from the global
+# routes, which the routed database does not keep, and in clean run F the buffer removal stopped on a repair
+# buffer's net of six loads (RSZ-0074).
+repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_slack repaired
 
