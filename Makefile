@@ -245,7 +245,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # the checks that CI runs on every landing
-test: test-model test-unit test-bench early check-floorplan test-floorplan
+test: test-model test-unit test-bench xprop early check-floorplan test-floorplan
 
 test-model:
 	python3 -m pytest -q model

@@ -38,6 +38,8 @@ module mac_lane
   logic [2:0]              element_pending;
   logic [1:0]              element;
   logic [3:0][9:0]         element_coefficient;
+  logic [3:0][15:0]        element_error;
+  logic [3:0][7:0]         element_weight;
   logic                    held_last;
   logic [1:0][1:0][15:0]   view_error;
   logic [1:0][1:0][7:0]    view_weight;
@@ -176,6 +178,8 @@ module mac_lane
   end
 
   assign element_coefficient = {held_coefficient, select_coefficient[0][0]};
+  assign element_error = view_error;
+  assign element_weight = view_weight;
 
   always_comb begin
     element = 2'd3;
@@ -190,8 +194,8 @@ module mac_lane
 
   always_ff @(posedge clk) begin
     if (accumulate_capture || |element_pending) begin
-      a_error <= view_error[element[1]][element[0]];
-      a_weight <= view_weight[element[1]][element[0]];
+      a_error <= element_error[element];
+      a_weight <= element_weight[element];
       a_coefficient <= element_coefficient[element];
       a_first <= accumulate_capture && accumulate_first;
       a_last <= element_pending[2] && held_last;

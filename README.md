@@ -92,8 +92,9 @@ picture.
 
 ## Build and test
 
-    make test          # model tests, unit benches, signoff lock/design/bench/coverage/mutants, flow to
-                       # placement, signoff --early on the placed database, floorplan check and its bad inputs
+    make test          # model tests, unit benches, signoff lock/design/bench/coverage/mutants, four-state
+                       # simulation, flow to placement, signoff --early on the placed database, floorplan check
+                       # and its bad inputs
     make place         # synthesis, floorplan and placement into build/icd_engine
     make fix           # the whole flow to the frozen design: routing and the timing fix ECO
     make leakage       # the leakage recovery ECO on the frozen design, which gives the final database
