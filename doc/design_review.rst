@@ -228,7 +228,7 @@ the lane count against the planned size.
        the buffer is read one cycle earlier. A buffer is read once every two frames, so the earlier read costs no
        frame time and stays off the step path.
      - Worst setup paths from both buffers' read data to both lanes' copies (runs/scripts/grt_paths.tcl): +436
-       to +535 ps at placement and +315 to +524 ps at global route in clean run F (runs/release-2.0.rst), so
+       to +535 ps at placement and +315 to +524 ps at global route in run F (runs/release-2.0.rst), so
        neither buffer's read word is registered.
    * - T2
      - Serious in the plan, met in the specification
@@ -249,7 +249,7 @@ the lane count against the planned size.
      - The least width is derived from the macros' LEF sizes with the middle column and the buffers' pin strips
        (254.02 um), and the aspect gives way to it. The core is 254.88 by 120.96 um.
      - Outline derivation in the specification (Floorplan, Outline), macro clearance in
-       `make check-floorplan`, and global route of clean run F with no overflow, so no congestion map was
+       `make check-floorplan`, and global route of run F with no overflow, so no congestion map was
        written (runs/release-2.0.rst).
    * - T4
      - Minor
@@ -277,7 +277,7 @@ the lane count against the planned size.
        four-lane engine of release 1.1 has 86,710 placed cells without taps (82,977 synthesized), 73% over the
        planned 50,000, and about 58% of its synthesized cells are in the lanes. Two lanes come nearest the
        planned size and meet the 40,000-cycle bound.
-     - LANES = 2, a fixed constant. The two-lane RTL synthesizes to 59,867 cells (clean run F, 1_synth).
+     - LANES = 2, a fixed constant. The two-lane RTL synthesizes to 59,867 cells (run F, 1_synth).
      - Cells by unit of the two-lane synthesis and placement against release 1.1 (runs/release-2.0.rst, from
        scripts/unit_cells.py). Bench test=workload case=workload, FIGURE sv_cycles (37,286 cycles on the two-lane
        RTL against 40,000).

@@ -64,8 +64,9 @@ Mutants
 -------
 
 The sign-off tool's mutant draw on the two-lane RTL catches 28 of 30 mutants over all modules and 19 of 20 in
-control logic (mutants check of ``make test-bench`` in CI of commit 75e9b19). Three survive, and no legal stimulus
-can show them:
+control logic (mutants check of ``make test-bench`` in CI of commit 75e9b19, and the same three survivors in CI of
+commit 517bcd4, whose mac_lane indexes the element multiplexer by one variable). Three survive, and no legal
+stimulus can show them:
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +95,10 @@ Coverage
 --------
 
 All runs together cover 99.73% of the two-lane RTL's lines and 99.69% of its branches, which is 749 of 751 lines
-and 320 of 321 branches (coverage check of ``make test-bench`` in CI of commit 75e9b19). The four-lane RTL of
-commit 0530e5f gave 738 of 740 lines and 309 of 310 branches with the same branch left out. The one branch not
-reached is the saturation of the curvature in lane_reduction. It cannot occur, since the largest curvature with the
-largest prior, 273,538,083,840, lies below 2^39. CI runs the coverage check on every landing.
+and 320 of 321 branches (coverage check of ``make test-bench`` in CI of commits 75e9b19 and 517bcd4). The four-lane
+RTL of commit 0530e5f gave 738 of 740 lines and 309 of 310 branches with the same branch left out. The one branch
+not reached is the saturation of the curvature in lane_reduction. It cannot occur, since the largest curvature with
+the largest prior, 273,538,083,840, lies below 2^39. CI runs the coverage check on every landing.
 
 The positive saturation of the gradient is reached by legal inputs. One element adds at most 255 · 1023 · 32,767
 = 8,547,763,455 to G, and the prior moves the total by at most 65,535 · 262,140 = 17,179,344,900 either way. A

@@ -47,11 +47,22 @@ every run: 37,286 cycles per super-voxel on the sustained workload (FIGURE sv_cy
 The extra cycle against the plan is the wait from a beat's acceptance to the start of its frame, three cycles
 with four-cycle frames (``doc/specification.rst``, Step path).
 
+RTL freeze
+----------
+
+The two-lane RTL is frozen at commit 1d203e9. CI of commit 517bcd4 (``make test``, empty HOME, 6 threads, 1,716 s
+beside a flow on 8 threads) ran on it the sign-off bench (16 of 16 items), coverage (749 of 751 lines and 320 of
+321 branches), the mutant draw (28 of 30 over all modules and 19 of 20 in control logic, with the three survivors
+of ``doc/verification.rst``), the four-state simulation on the RTL and the synthesized netlist, the flow to
+placement with ``signoff --early`` on the placed database, and the floorplan check with its bad inputs. All
+passed. The synthesis has 59,881 cells. The gate-level runs of the bench on the netlists are part of each
+sign-off run.
+
 Cells by unit
 -------------
 
 ``scripts/unit_cells.py`` counts the cells of each unit, without taps, end caps and fill. The synthesis of
-release 1.1 (commit b55af11, synthesized again for this table) and of release 2.0 (clean run F's 1_synth.odb):
+release 1.1 (commit b55af11, synthesized again for this table) and of release 2.0 (run F's 1_synth.odb):
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +168,7 @@ and the voxel store (6,870) remain the largest units after the lanes. They hold 
 flip-flops and the multiplexers that read five of them at once, which the specification's prior needs.
 
 The placed databases count as follows: release 1.1's flow at commit b55af11 placed again for this table (4
-threads), and clean run F (8 threads). The repair buffers are those of the placement's repair.
+threads), and run F (8 threads). The repair buffers are those of the placement's repair.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +272,7 @@ threads), and clean run F (8 threads). The repair buffers are those of the place
 Placement and global route
 --------------------------
 
-Clean run F (commit 75e9b19, below) was read at placement and global route before its detailed route, with
+Run F (commit 75e9b19, below) was read at placement and global route before its detailed route, with
 ``runs/scripts/grt_paths.tcl`` on copies of its 3_place.odb and 5_1_grt.odb (the 20 worst setup endpoints at SS
 in func, with scan_en at 0 as sign-off holds it). The release 1.1 figures come from the run with the record
 copies in ``runs/record-copies.rst``, the same script on the four-lane floorplan.
@@ -306,3 +317,75 @@ the two bank groups, beside the lane reduction that its sums feed and the prior 
 there rather than south of the buffers as the plan has it. Since the split costs no timing at global route, and the
 three guides tried on the four-lane engine (``runs/lane-placement.rst``) lengthened the worst path or failed to
 place, no lane guide was run on the two-lane engine.
+
+Run F
+-----
+
+Run F is a development run, not a clean run. It began as one ``make signoff NUM_CORES=8`` of commit 75e9b19 in
+a fresh clone with an empty build folder, and stopped in the timing fix ECO: the setup repair's buffering asked for
+the global route of a net (the output of place9143) that the routed database does not keep, and OpenROAD ended
+with RSZ-0074. Commits 1e3d6d2 and 30368af turned off buffering, then also buffer removal and gate cloning, in the
+setup repair (``eco/timing_fix.tcl``), and commit 209636e added the removal of axi_clk root delay buffers
+(``eco/root_delay.tcl``). The run then went on in the same build folder at 30368af, and the Makefile's content
+stamps kept every stage up to the finished layout. Its figures are therefore those of no single commit, and it
+stands as a development record only.
+
+Both configurations failed only on ``record``, which still held release 1.1's figures: ``icd_engine`` passed its
+other 28 checks and ``icd_engine_leakage`` its other 29. Of the own scripts, scan-shift, vt-report,
+check-floorplan and outline passed. The four-state simulation (xprop) exited 2: Icarus Verilog could not build
+``mac_lane``, whose element multiplexer indexed a packed array by two variables. Commit 1d203e9 indexes it by one
+variable; the sign-off bench passes all 16 items on that RTL (37,286 cycles, latency 36), and the four-state
+simulation passes. That RTL synthesizes to 59,881 cells, not 59,867, since Yosys maps the new multiplexer
+differently, and the outline is unchanged. ``signoff run ... --record`` then passed for both configurations on run
+F's databases, and ``runs/signoff.csv`` holds those figures (commit 517bcd4).
+
+.. list-table:: Run F against release 1.1 (clean run E)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - run F
+   * - setup at SS in func, frozen design
+     - +30.7 ps
+     - +17.8 ps, sweep_sequencer sweep[1] to the clock gate enable of voxel_store row 3
+   * - setup at SS in func, final database
+     - +30.1 ps
+     - +18.3 ps, vox_out_port beat to vox_out_data
+   * - hold at FF, frozen and final
+     - +8.26 and +8.26 ps
+     - +7.98 and +9.68 ps
+   * - mean insertion, final database, core_clk and axi_clk (``make insertion``)
+     - 51.7 ps apart at SS
+     - SS 287.6 and 288.3 ps, FF 167.2 and 161.2 ps
+   * - power at TT, frozen and final
+     - 85.8 and 85.0 mW
+     - 79.7 and 79.0 mW
+   * - leakage at TT, final (goal 1.40 mW)
+     - 1.33 mW
+     - 1.32 mW
+   * - Vt mix, final, of cells (of area)
+     - SLVT 1.1% (1.0%), RVT 78.3% (64.2%)
+     - SLVT 1.5%, RVT 88.2% (83.8%)
+   * - static IR drop, VDD and VSS
+     - 0.52% and 0.55%
+     - 0.98% and 0.82%
+   * - die and core
+     - 39,415 and 35,869 um2
+     - 34,152 and 30,830 um2
+   * - cell area, frozen
+     - 10,747.7 um2
+     - 7,934.9 um2
+   * - routed wire length
+     - 547,687 um
+     - 469,676 um
+   * - synthesized cells and timed endpoints
+     - 82,977 and 33,930
+     - 59,867 and 27,378
+
+The timing fix's setup repair changed 17 cells and routed 2,785 nets again; its hold repair added few cells. The
+root delay removal took out one axi_clk buffer, which moved axi_clk's insertion at SS from 19.3 ps after core_clk's
+to 1.1 ps before it, and at FF from 4.6 ps after to 6.5 ps before. The fix stage's fresh timing from a new load of
+the routed database (+17.83 ps setup at SS, +7.98 ps hold at FF) agreed with sign-off. The DRC deck judged 71 of
+the 351 windows, LVS was clean with the metal traced to the cells' pins, and the frozen design check found no
+change. Run F's machine was replaced before its hold census and picture were read, so those come from the clean
+run below.

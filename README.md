@@ -43,45 +43,52 @@ the macro power that the specification states: sign-off marks these figures as e
 
 ## Status
 
-The head holds the two-lane engine of release 2.0, which is not yet signed off. Release 1.1 at commit b55af11 is
-the signed-off four-lane design, and every figure in the picture and the table above comes from its clean run E.
-The head's RTL passed the sign-off bench (all 16 items, 37,286 cycles per super-voxel and a worst update latency
-of 36 cycles) and synthesizes to 59,867 cells, and its outline is derived from that synthesis
-(`doc/specification.rst`, Floorplan). The layout of the two-lane engine has not yet been signed off.
+Release 1.1 at commit b55af11 is the signed-off four-lane design, and every figure in the picture and the table
+above comes from its clean run E. The head holds the two-lane engine of release 2.0 (issue: the engine re-sized
+to two lanes, nearest the planned size; reasons in `runs/release-2.0.rst`), which is not yet signed off. Its RTL
+passes the sign-off bench (all 16 items, 37,286 cycles per super-voxel and a worst update latency of 36 cycles)
+and the four-state simulation, synthesizes to 59,881 cells, and its outline, 263.52 by 129.6 um, is derived from
+that synthesis (`doc/specification.rst`, Floorplan).
+
+Development run F (`runs/release-2.0.rst`, Run F) built the two-lane layout from commit 75e9b19 and, after a
+stop in the timing fix ECO, went on at 30368af. It gave setup at SS of +17.8 ps on the frozen design and +18.3 ps
+on the final database, hold at FF of +8.0 and +9.7 ps, the two clocks' mean insertions within 7 ps of each other
+at SS and FF, 1.32 mW leakage at TT and 79.0 mW power. Both sign-off configurations failed only on the record,
+which still held release 1.1's figures, and the four-state simulation could not build the RTL of that commit;
+commits 1d203e9 and 517bcd4 mend both. Release 2.0 is declared only after a clean run of one commit.
 
 Release 1.1 adds a copy of the replay record and of the held coefficient beat for each side of the core
 (`runs/record-copies.rst`) and ECO stages that time their routed results as sign-off does, with no pin swaps in the
-timing fix (`runs/eco-timing.rst`). Setup at SS rose from +3.2 to +30.7 ps on the frozen design and from +3.3 to
-+30.1 ps on the final database, above the 15 ps that release 1.1 aims at. Hold at FF is +8.26 ps with 2,756 hold
-cells, within the aims of 6 ps and 3,000 cells. Each ECO stage's fresh timing table equals sign-off's setup at SS
-and hold at FF.
+timing fix (`runs/eco-timing.rst`). Release 1.1 is declared at commit b55af11 (`runs/release-1.1.rst`). Clean run
+E, one uninterrupted `make signoff NUM_CORES=8` of b55af11 from a fresh clone and an empty build folder, built
+every stage, ECO stage and view, gave SIGNOFF PASS for `icd_engine` (29 checks passed) and `icd_engine_leakage`
+(30), the record check included, and passed every own script. `signoff run ... --record` then passed for both
+configurations on its databases and left the record as it was, and `signoff run ... --release` passed for both,
+with 29 and 30 checks.
 
-Release 1.1 is declared at commit b55af11 (`runs/release-1.1.rst`). Clean run E, one uninterrupted `make signoff
-NUM_CORES=8` of b55af11 from a fresh clone and an empty build folder, built every stage, ECO stage and view, gave
-SIGNOFF PASS for `icd_engine` (29 checks passed) and `icd_engine_leakage` (30), the record check included, and
-passed every own script. `signoff run ... --record` then passed for both configurations on its databases and left
-the record as it was, and `signoff run ... --release` passed for both, with 29 and 30 checks.
+Open, for the head:
 
-Open:
-
-- Each lane is still placed in two groups. Three lane guides were run and none could be used: the first
-  lengthened the worst path by 41 ps, the second could not be legalised and the third diverged in global placement
-  (`runs/lane-placement.rst`). The worst path of the frozen design runs from lane 3's rounded projection into
-  bank 3's write data.
-- axi_clk's mean insertion at SS is 51.7 ps after core_clk's on the final database, though the clock tree step
-  matched them within 3 ps. Every path between the clocks passes sign-off (`doc/integration.rst`).
-- The SRAMs have typical timing views only, and their power is the stated figure: the figures above that rest on
-  them are estimates.
+- Lane 1 is placed as one group below bank pairs 2 and 3. Lane 0 is in two: the back of its accumulation chain
+  (292 of its 724 registers in run F) lies north of the column buffers beside the lane reduction. No lane guide
+  was run, since the split cost no timing at global route and the three guides of the four-lane engine failed
+  (`runs/lane-placement.rst`).
+- The SRAMs have typical timing views only, and their power is the stated figure: the figures that rest on them
+  are estimates.
 - No flat timing of the accelerator's top has been run with this block (`doc/integration.rst`, Hold margin).
-- The cell count is 73% over the plan's estimate of 50,000 and lies within the specification's limit of 100,000
-  (`runs/synthesis-trial.rst`).
-- Four mutants of sign-off's draw survive, three of 30 over all modules and one of 20 in control logic; the
-  reasons are in `doc/verification.rst`. The bench is locked, so no survivor has a new test.
+- The cell count is 20% over the plan's estimate of 50,000 and lies within the specification's limit of 100,000
+  (`runs/release-2.0.rst`, Cells by unit).
+- Three mutants of sign-off's draw survive on the two-lane RTL, two of 30 over all modules and one of 20 in control
+  logic; the reasons are in `doc/verification.rst`. The bench is locked, so no survivor has a new test.
+- The DRC deck judges a part of the layout's windows (71 of 351 in run F), as sign-off's report says.
 - The Makefile's stage stamps hash the flow's command line, NUM_CORES included, so a build folder made with
   another thread count is built again from synthesis.
 
-RTL changed after the freeze of commit 0530e5f once, in d637ff9 (the record copies), for the worst-path report of
-release 1.0's clean run. Release 1.0 stays buildable from commit c9531e3 (`runs/release-1.0.rst`).
+The two-lane RTL is frozen at commit 1d203e9. In CI of commit 517bcd4 it passed the sign-off bench (16 of 16
+items, bit-exact), coverage (749 of 751 lines, 320 of 321 branches), the mutant draw (28 of 30 and 19 of 20) and
+the four-state simulation, and it synthesizes to 59,881 cells, within the aim of about 65,000. Its gate-level runs
+are part of the clean run's sign-off. The four-lane RTL changed after its freeze of commit 0530e5f once, in
+d637ff9 (the record copies), for the worst-path report of release 1.0's clean run. Release 1.0 stays buildable
+from commit c9531e3 (`runs/release-1.0.rst`).
 
 ## Tools
 
