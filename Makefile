@@ -48,13 +48,22 @@ LEAKAGE_SOURCES = flow/config.mk flow/final_report.tcl eco/leakage_recovery.tcl 
 .PHONY: synth floorplan place cts route finish fix leakage outline picture gds views insertion lef lib netlist spef sdc signoff early \
   check-floorplan test-floorplan scan-shift test-scan xprop vt-report hold-census unit-cells test-unit-cells clean-flow test test-model test-unit test-bench FORCE
 
+# timing fix
+# the last setup, hold and slew misses of the extracted layout are repaired on the routed database, and only the
+# nets of new and resized cells are routed again
+# setup aims 5 ps over the 15 ps asked of the block, for the nets that the incremental route draws anew. Hold aims
+# 6 ps over the 6 ps asked: the repair's session has both corners loaded, and there the input ports' budgets,
+# drawn from the clocks' mean arrival, read the input paths' hold up to 4.6 ps better than sign-off's one-corner
+# timing (band_in_data[44] at FF: 10.02 ps in the session, 5.45 ps at the fresh timing of run G)
+ECO_MARGINS = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=12
+
 # stage stamps
 # A stage runs again when the content of its sources or its command changes, not their dates, so that a fresh
 # checkout over a kept build folder redoes nothing. Each stamp is rewritten only when its hash differs.
 define stamp
 $(STAMPS)/$(1).sha: FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS) $(ORFS_REPAIR)'; sha256sum $(2); } | sha256sum > $$@.new
+	@{ echo '$(ORFS) $(ORFS_REPAIR)$(3)'; sha256sum $(2); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call stamp,synth,$(SYNTH_SOURCES)))
@@ -63,7 +72,7 @@ $(eval $(call stamp,place,$(PLACE_SOURCES)))
 $(eval $(call stamp,cts,$(CTS_SOURCES)))
 $(eval $(call stamp,route,$(ROUTE_SOURCES)))
 $(eval $(call stamp,finish,$(FINISH_SOURCES)))
-$(eval $(call stamp,fix,$(FIX_SOURCES)))
+$(eval $(call stamp,fix,$(FIX_SOURCES), $(ECO_MARGINS)))
 $(eval $(call stamp,leakage,$(LEAKAGE_SOURCES)))
 
 # flow stages
@@ -85,12 +94,6 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 	$(ORFS) do-finish do-gds
 
-# timing fix
-# the last setup, hold and slew misses of the extracted layout are repaired on the routed database, and only the
-# nets of new and resized cells are routed again
-# the ECO stages time the extracted layout as sign-off does, so hold keeps 2 ps over the 6 ps asked of the block;
-# setup aims 5 ps over the 15 ps asked of release 1.1, for the nets that the incremental route draws anew
-ECO_MARGINS = ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=8
 
 # fresh timing
 # each ECO stage's result is timed again in new sessions from its 6_final.odb and SPEF, one mode and corner
