@@ -277,7 +277,8 @@ the lane count against the planned size.
        four-lane engine of release 1.1 has 86,710 placed cells without taps (82,977 synthesized), 73% over the
        planned 50,000, and about 58% of its synthesized cells are in the lanes. Two lanes come nearest the
        planned size and meet the 40,000-cycle bound.
-     - LANES = 2, a fixed constant. The two-lane RTL synthesizes to 59,867 cells (run F, 1_synth).
+     - LANES = 2, a fixed constant. The two-lane RTL frozen at 1d203e9 synthesizes to 59,881 cells (clean run G,
+       1_synth).
      - Cells by unit of the two-lane synthesis and placement against release 1.1 (runs/release-2.0.rst, from
        scripts/unit_cells.py). Bench test=workload case=workload, FIGURE sv_cycles (37,286 cycles on the two-lane
        RTL against 40,000).

@@ -12,11 +12,11 @@ subtract the step's projection from the errors in the band. At the end the band 
 the engine.
 
 The accelerator holds 32 engines. The engine is hardened as one flat ASAP7 block named ``icd_engine`` at 1.0 GHz,
-with ten SRAM macros. About 50,000 placed cells were planned, an estimate. The two-lane RTL synthesizes to 59,867
-cells (trial synthesis of 2026-12-24), and the specification's limit is 100,000. Ports, stream formats and
-registers are specified in the Simpsonite-ICD Engine Interface. Other figures in this document are planned or
-estimated unless they name the run that measured them. Measured figures are kept in the run records and the
-README.
+with ten SRAM macros. About 50,000 placed cells were planned, an estimate. The two-lane RTL frozen at commit
+1d203e9 synthesizes to 59,881 cells (clean run G of release 2.0, 1_synth), and the specification's limit is
+100,000. Ports, stream formats and registers are specified in the Simpsonite-ICD Engine Interface. Other figures in
+this document are planned or estimated unless they name the run that measured them. Measured figures are kept in
+the run records and the README.
 
 Targets
 -------
@@ -459,12 +459,12 @@ On the sustained workload the sign-off bench measured 37,286 cycles per super-vo
 start and done handling, which the model's count leaves out.
 
 The lane count is a fixed constant (LANES in icd_pkg). Two to eight lanes are accepted after trial synthesis, and
-the count is set nearest the planned size of about 50,000 cells. Releases 1.0 and 1.1 were built with
-four lanes and came to 82,977 synthesized cells, about 58% of them in the lanes. The trial synthesis of the
-two-lane RTL (the flow's yosys step, 1_synth, 2026-12-24) gives 59,867 cells. Halving the lanes lengthens the frame
-from three cycles to four rather than six, because the banks, with two reads and one write a frame, bound the
-four-lane frame. Two lanes therefore still meet the bound of 40,000 cycles. For the same reason eight lanes would
-add area and no rate, and they are not built.
+the count is set nearest the planned size of about 50,000 cells. Releases 1.0 and 1.1 were built with four lanes
+and came to 82,977 synthesized cells, about 58% of them in the lanes. The trial synthesis of the two-lane RTL (the
+flow's yosys step, 1_synth, 2026-12-24) gave 59,867 cells, and the frozen RTL gives 59,881. Halving the lanes
+lengthens the frame from three cycles to four rather than six, because the banks, with two reads and one write a
+frame, bound the four-lane frame. Two lanes therefore still meet the bound of 40,000 cycles. For the same reason
+eight lanes would add area and no rate, and they are not built.
 
 Units
 -----

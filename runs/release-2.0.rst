@@ -61,8 +61,9 @@ sign-off run.
 Cells by unit
 -------------
 
-``scripts/unit_cells.py`` counts the cells of each unit, without taps, end caps and fill. The synthesis of
-release 1.1 (commit b55af11, synthesized again for this table) and of release 2.0 (run F's 1_synth.odb):
+``scripts/unit_cells.py`` counts the cells of each unit, without taps, end caps and fill. The synthesis of release
+1.1 (commit b55af11, synthesized again for this table) and of release 2.0 (clean run G's 1_synth.odb, commit
+517bcd4, RTL of 1d203e9):
 
 .. list-table::
    :header-rows: 1
@@ -75,53 +76,53 @@ release 1.1 (commit b55af11, synthesized again for this table) and of release 2.
    * - lanes
      - 41,105 (four)
      - 4,775
-     - 21,834 (two)
-     - 2,535
+     - 21,639 (two)
+     - 2,514
    * - lane reduction
      - 6,244
      - 734
-     - 2,894
-     - 338
+     - 2,903
+     - 339
    * - update unit
      - 2,801
      - 328
-     - 2,806
-     - 328
+     - 2,782
+     - 325
    * - prior unit
      - 6,783
      - 710
-     - 6,682
-     - 699
+     - 6,836
+     - 713
    * - voxel store
      - 6,846
      - 869
-     - 6,870
-     - 870
+     - 6,830
+     - 869
    * - band store
      - 5,905
      - 665
-     - 5,737
-     - 661
+     - 5,749
+     - 662
    * - column store
      - 54
      - 7
-     - 54
+     - 53
      - 7
    * - band in port
      - 531
      - 76
-     - 527
+     - 528
      - 76
    * - band out port
      - 3,704
      - 426
-     - 3,700
-     - 425
+     - 3,709
+     - 426
    * - coefficient port
      - 2,129
      - 279
-     - 2,094
-     - 276
+     - 2,089
+     - 277
    * - voxel in port
      - 264
      - 38
@@ -130,45 +131,45 @@ release 1.1 (commit b55af11, synthesized again for this table) and of release 2.
    * - voxel out port
      - 3,921
      - 423
-     - 3,936
-     - 427
+     - 4,008
+     - 428
    * - register port
      - 437
      - 50
-     - 430
+     - 443
      - 50
    * - sweep sequencer
      - 2,005
      - 258
-     - 1,813
-     - 244
+     - 1,817
+     - 245
    * - engine control
      - 228
      - 28
-     - 211
+     - 209
      - 24
    * - shared logic, tie cells and scan ports
      - 20
      - 1
-     - 14
+     - 11
      - 1
    * - total
      - 82,977
      - 9,667
-     - 59,867
-     - 6,999
+     - 59,881
+     - 6,995
 
-The synthesis comes to 59,867 cells, within the aim of about 65,000 and 20% over the planned 50,000. Each
-two-lane lane holds about 10,900 cells against about 10,300 at four lanes. The extra 6% is the selection of a
-second class: four coefficients selected a frame instead of two, three held coefficients, the class multiplexer
-in front of each replay datapath and the four-way multiplexer in front of the accumulation chain. The lane
-reduction halves, since it registers two lane sums instead of four and has one adder stage instead of two. The
-other units keep their size within 10%, since the lane count does not reach them. The prior unit (6,682 cells)
-and the voxel store (6,870) remain the largest units after the lanes. They hold the 100 voxels of the store in
-flip-flops and the multiplexers that read five of them at once, which the specification's prior needs.
-
-The placed databases count as follows: release 1.1's flow at commit b55af11 placed again for this table (4
-threads), and run F (8 threads). The repair buffers are those of the placement's repair.
+The synthesis comes to 59,881 cells, within the aim of about 65,000 and 20% over the planned 50,000. Run F's
+synthesis of the RTL before 1d203e9 gave 59,867. Each two-lane lane holds about 10,800 cells against about 10,300
+at four lanes. The extra 6% is the selection of a second class: four coefficients selected a frame instead of two,
+three held coefficients, the class multiplexer in front of each replay datapath and the four-way multiplexer in
+front of the accumulation chain. The lane reduction halves, since it registers two lane sums instead of four and
+has one adder stage instead of two. The other units keep their size within 10%, since the lane count does not reach
+them. The prior unit (6,836 cells) and the voxel store (6,830) remain the largest units after the lanes. They hold
+the 100 voxels of the store in flip-flops and the multiplexers that read five of them at once, which the
+specification's prior needs.  The placed databases count as follows: release 1.1's flow at commit b55af11 placed
+again for this table (4 threads), and clean run G (8 threads); run F placed 59,503 cells. The repair buffers are
+those of the placement's repair.
 
 .. list-table::
    :header-rows: 1
@@ -181,52 +182,52 @@ threads), and run F (8 threads). The repair buffers are those of the placement's
    * - lanes
      - 39,859 (four)
      - 4,852
-     - 21,107 (two)
-     - 2,571
+     - 20,898 (two)
+     - 2,549
    * - lane reduction
      - 6,061
      - 776
-     - 2,811
-     - 358
+     - 2,817
+     - 359
    * - update unit
      - 2,618
      - 336
-     - 2,625
-     - 336
+     - 2,600
+     - 334
    * - prior unit
      - 6,346
      - 691
-     - 6,223
-     - 676
+     - 6,380
+     - 691
    * - voxel store
      - 6,330
      - 949
-     - 6,367
-     - 951
+     - 6,311
+     - 948
    * - band store
      - 5,612
      - 683
-     - 5,450
+     - 5,441
      - 681
    * - column store
      - 53
      - 7
-     - 53
+     - 52
      - 7
    * - band in port
      - 498
      - 85
-     - 495
+     - 496
      - 85
    * - band out port
      - 3,421
      - 448
-     - 3,415
-     - 447
+     - 3,425
+     - 448
    * - coefficient port
      - 1,878
      - 292
-     - 1,866
+     - 1,861
      - 291
    * - voxel in port
      - 250
@@ -236,38 +237,38 @@ threads), and run F (8 threads). The repair buffers are those of the placement's
    * - voxel out port
      - 3,430
      - 392
-     - 3,433
-     - 396
+     - 3,501
+     - 397
    * - register port
      - 384
      - 51
-     - 380
+     - 391
      - 51
    * - sweep sequencer
      - 1,397
      - 203
-     - 1,266
-     - 195
+     - 1,267
+     - 196
    * - engine control
      - 138
      - 22
-     - 159
+     - 161
      - 22
    * - repair buffers (place, input, output, wire and load_slew)
      - 4,006
      - 356
-     - 3,568
-     - 314
+     - 3,672
+     - 318
    * - shared logic, tie cells, scan ports and lockup latches
      - 36
      - 3
-     - 35
-     - 3
+     - 34
+     - 2
    * - total
      - 82,317
      - 10,188
-     - 59,503
-     - 7,427
+     - 59,557
+     - 7,421
 
 Placement and global route
 --------------------------
@@ -389,3 +390,102 @@ the routed database (+17.83 ps setup at SS, +7.98 ps hold at FF) agreed with sig
 the 351 windows, LVS was clean with the metal traced to the cells' pins, and the frozen design check found no
 change. Run F's machine was replaced before its hold census and picture were read, so those come from the clean
 run below.
+
+Clean run G
+-----------
+
+Clean run G was ``make signoff NUM_CORES=8`` of commit 517bcd4 (the RTL of 1d203e9 and run F's record), from a
+fresh clone with ``build`` linked to a new, empty folder under /var/cache, on a new machine of the same kind, from
+18:32:53 UTC on 24 December. A CI run (``.ci/run`` of 517bcd4) used 6 of the other cores during its first 29
+minutes. Stage times come from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - notes
+   * - synthesis
+     - 2.5
+     - 59,881 cells
+   * - floorplan and placement
+     - 16
+     - global placement 7.8
+   * - clock tree
+     - 7.7
+     -
+   * - global route
+     - 11
+     - no overflow, 568,962 um
+   * - detailed route
+     - 92.7
+     - 0 violations, 23.1 GB at its peak
+   * - final report and GDS
+     - 8
+     -
+   * - timing fix
+     - 67
+     - 12 cells resized (2 up, 10 to a faster Vt) and 1 hold buffer; no axi_clk root delay buffer removed,
+       since axi_clk's mean insertion at SS was 9.4 ps after core_clk's; the incremental route ended with 0
+       violations and 466,095 um of wire
+   * - fresh timing of the timing fix
+     - 5
+     - stopped the run
+
+The timing fix's fresh timing gave setup at SS in func of +17.91 ps, hold at SS of +11.09 ps, setup at SS in
+shift of +4,604 ps and hold at FF of +5.45 ps in both modes, below the 6 ps that the block keeps for the top. The
+stage failed, as its floor asks, and ``make signoff`` exited 2 at 22:02:10, after 3 h 29 min, before the leakage
+recovery, the views and sign-off. The worst hold path runs from the input port band_in_data[44] through its input
+buffer and the load multiplexer into u_band_in_port.write_data[44]. The next are three more band_in_data bits
+(+6.33 to +6.70 ps) and scan_in[7] (+6.86 ps).
+
+The repair did not see it. A session with the routed database loaded as the timing fix loads it, with both
+corners, timed the same path at FF at +10.02 ps. The input port's budget is drawn from the clock's mean arrival,
+which read 162.10 ps there against 158.72 ps in the fresh timing's one-corner session, and the capture clock
+arrived 1.2 ps earlier. With a hold margin of 8 ps the repair left the path alone. Commit 18dd21a raises the
+timing fix's hold margin to 12 ps, which covers the 4.6 ps of difference, and adds the margins to the fix
+stage's content stamp, so that a change of margin redoes the stage.
+
+Run G continued
+---------------
+
+The clone was updated to 18dd21a and ``make signoff NUM_CORES=8`` ran again in the same build folder from 22:06:48.
+The content stamps kept every stage up to the finished layout, and the timing fix ran again from the routed
+database. With the 12 ps margin its hold repair found 80 endpoints below the margin at FF and inserted 80 hold
+buffers, and the setup repair again resized 12 cells; the session's own figures after the repair were setup at SS
++18.2 ps and hold at FF +12.0 ps. The new and resized cells and their neighbours within 3 um gave 86 changed cells
+and 15,417 nets to route again, against 2,785 in run F. The incremental route's first pass ended with 17,244
+violations after 29.7 minutes, and the route ended with none after 89 minutes (25.3 GB at its peak). With its final
+report and fresh timing the stage took 109 minutes, against 72 for the first timing fix of run G.
+
+Its fresh timing passed its floors: setup at SS in func +23.64 ps, hold at FF +7.58 ps in both modes, hold at SS
++25.85 ps and setup at SS in shift +4,605 ps. The worst hold paths are again band_in_data bits into the band in
+port's write register (+7.58, +7.75 and +8.64 ps). The five worst setup endpoints at SS in func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack (ps)
+     - startpoint
+     - endpoint
+   * - +23.64
+     - u_vox_out_port.beat[1]
+     - u_vox_out_port.vox_out_data[34]
+   * - +28.20
+     - u_vox_out_port.beat[1]
+     - u_vox_out_port.vox_out_data[23]
+   * - +29.63
+     - gen_lane[1].u_lane.replay_rounded[8]
+     - bank 2's write data (u_band_store.gen_bank[2].u_bank.u_ram)
+   * - +29.69
+     - u_sweep_sequencer.sweep[2]
+     - the clock gate of voxel_store row 1
+   * - +29.88
+     - u_vox_out_port.beat[1]
+     - u_vox_out_port.vox_out_data[16]
+
+Setup rose from +17.91 ps with the margin of 8 ps to +23.64 ps, since the larger incremental route drew anew the
+nets around the worst setup paths as well. The leakage recovery, the views and sign-off of the final database were
+still running when the session ended; none of them has a result here.
+
+Release 2.0 is therefore not declared. ``runs/signoff.csv`` still holds run F's figures.

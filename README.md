@@ -55,7 +55,17 @@ stop in the timing fix ECO, went on at 30368af. It gave setup at SS of +17.8 ps 
 on the final database, hold at FF of +8.0 and +9.7 ps, the two clocks' mean insertions within 7 ps of each other
 at SS and FF, 1.32 mW leakage at TT and 79.0 mW power. Both sign-off configurations failed only on the record,
 which still held release 1.1's figures, and the four-state simulation could not build the RTL of that commit;
-commits 1d203e9 and 517bcd4 mend both. Release 2.0 is declared only after a clean run of one commit.
+commits 1d203e9 and 517bcd4 mend both, and `runs/signoff.csv` holds run F's figures.
+
+Clean run G, `make signoff NUM_CORES=8` of 517bcd4 from a fresh clone and an empty build folder, stopped after
+3 h 29 min in the timing fix's fresh timing: hold at FF was +5.45 ps on the input port band_in_data[44], below the
+6 ps that the block keeps for the top, with setup at SS at +17.91 ps (`runs/release-2.0.rst`, Clean run G). The
+repair's two-corner session read that path 4.6 ps better, so commit 18dd21a raises the repair's hold margin from
+8 to 12 ps. Run G went on at 18dd21a in the same build. Its timing fix added 80 hold buffers, and the fresh
+timing of the frozen design gave setup at SS of +23.64 ps and hold at FF of +7.58 ps. The session ended before
+its leakage recovery and sign-off had finished, so no layout of the head has passed sign-off, and release 2.0 is
+not declared. The next step is one clean `make signoff`
+of a landed commit, with the record renewed from it.
 
 Release 1.1 adds a copy of the replay record and of the held coefficient beat for each side of the core
 (`runs/record-copies.rst`) and ECO stages that time their routed results as sign-off does, with no pin swaps in the
@@ -80,6 +90,9 @@ Open, for the head:
 - Three mutants of sign-off's draw survive on the two-lane RTL, two of 30 over all modules and one of 20 in control
   logic; the reasons are in `doc/verification.rst`. The bench is locked, so no survivor has a new test.
 - The DRC deck judges a part of the layout's windows (71 of 351 in run F), as sign-off's report says.
+- Hold at FF on the input ports: run F kept +7.98 ps, clean run G +5.45 ps with the repair's margin of 8 ps,
+  and run G continued at 18dd21a +7.58 ps with 12 ps. The larger margin added 80 hold buffers and made the
+  incremental route redraw 15,417 nets, which took it 89 minutes and the whole timing fix 109.
 - The Makefile's stage stamps hash the flow's command line, NUM_CORES included, so a build folder made with
   another thread count is built again from synthesis.
 
@@ -114,12 +127,14 @@ picture.
 
 `make test` is what CI runs (`.ci/run`). In a clean clone of commit 8dc414d with NUM_CORES=6 and an empty HOME it
 passed in 1,201 s (20.0 minutes), most of them in synthesis, placement and the mutants, while the record and
-release runs of clean run E ran beside it. A stage of the flow runs again only when the content of its sources
-changes. `build/` is a scratch folder and is not kept in the repository. In clean run E, on 8 threads, the whole
-`make signoff` took 2 h 41 min: the flow to GDS 79 minutes (46 of them in detailed routing), the ECO stages 53, the
-views 7 and sign-off with the own scripts 23. Its memory peaked at 30.8 GB in the timing fix's incremental route,
-and at 28.7 GB in detailed routing. Clean runs C and D took 3 h 17 min and 3 h 38 min, before the machine was
-replaced.
+release runs of clean run E ran beside it. On the two-lane engine it passed in clean clones of 517bcd4 (1,716 s)
+and 18dd21a (2,177 s), each beside a flow on 8 threads in detailed or incremental routing. A stage of the flow
+runs again only when the content of its sources changes. `build/` is a scratch folder and is not kept in the
+repository. In clean run E of release 1.1, on 8 threads, the whole `make signoff` took 2 h 41 min: the flow to
+GDS 79 minutes (46 of them in detailed routing), the ECO stages 53, the views 7 and sign-off with the own scripts
+23. Its memory peaked at 30.8 GB in the timing fix's incremental route, and at 28.7 GB in detailed routing. On the
+two-lane engine, clean run G's detailed routing alone took 93 minutes (23.1 GB at its peak), on a later machine of
+the same kind.
 
 ## Layout of the repository
 
