@@ -240,7 +240,8 @@ the lane count against the planned size.
        flag while it is in reset itself.
      - Bench test=resets case=resets (each reset alone in mid-traffic, an access in the first cycle after it),
        which passed on the two-lane RTL in the sign-off bench run of 2026-12-24 (all 16 bench items). The
-       netlist runs come with the full sign-off (gatesim), not yet run.
+       netlist runs passed in the gatesim check (24 of 24 items) of the frozen design's sign-off in run G
+       continued (runs/release-2.0.rst).
    * - T3
      - Moderate
      - A least core width of about 244 um counted the four bank pairs only. The middle column holds the north

@@ -485,7 +485,23 @@ port's write register (+7.58, +7.75 and +8.64 ps). The five worst setup endpoint
      - u_vox_out_port.vox_out_data[16]
 
 Setup rose from +17.91 ps with the margin of 8 ps to +23.64 ps, since the larger incremental route drew anew the
-nets around the worst setup paths as well. The leakage recovery, the views and sign-off of the final database were
-still running when the session ended; none of them has a result here.
+nets around the worst setup paths as well.
 
-Release 2.0 is therefore not declared. ``runs/signoff.csv`` still holds run F's figures.
+Sign-off of the frozen design ran from run G's clone beside the leakage recovery, with its own folder::
+
+    signoff run signoff/icd_engine.toml --out /var/cache/signG/icd_engine
+
+It gave ``SIGNOFF PASS icd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`` in
+about 18 minutes, with the record check 16 of 16 against run F's record, gatesim 24 of 24 on the two-lane netlists,
+equiv 6 of 6, lvs 7 of 7 and drc 3 of 3 (the deck ran on 71 of the die's 351 windows). Its figures::
+
+    bench_sv_cycles=37286 bench_update_latency=36 synth_cells=59871 die_area_um2=34152 core_area_um2=30830
+    cell_area_um2=7935.7 wire_length_um=4.6575e+05 power_mw=79.58 period_ns=1 setup_slack_ns=0.023638
+    hold_slack_ns=0.007581 timed_endpoints=27378 exceptions=2 excepted_endpoints=0
+
+The fresh timing of the stage equals sign-off's setup and hold to the hundredth of a picosecond. The leakage
+recovery, the views, the final database's sign-off and the own scripts were still running when the session ended;
+none of them has a result here, and the hold census and the layout picture of the two-lane engine were not made.
+
+Release 2.0 is therefore not declared: run G is not one uninterrupted clean run, and its final database has no
+sign-off. ``runs/signoff.csv`` still holds run F's figures, which the frozen design of run G matched.

@@ -57,15 +57,15 @@ at SS and FF, 1.32 mW leakage at TT and 79.0 mW power. Both sign-off configurati
 which still held release 1.1's figures, and the four-state simulation could not build the RTL of that commit;
 commits 1d203e9 and 517bcd4 mend both, and `runs/signoff.csv` holds run F's figures.
 
-Clean run G, `make signoff NUM_CORES=8` of 517bcd4 from a fresh clone and an empty build folder, stopped after
-3 h 29 min in the timing fix's fresh timing: hold at FF was +5.45 ps on the input port band_in_data[44], below the
-6 ps that the block keeps for the top, with setup at SS at +17.91 ps (`runs/release-2.0.rst`, Clean run G). The
-repair's two-corner session read that path 4.6 ps better, so commit 18dd21a raises the repair's hold margin from
-8 to 12 ps. Run G went on at 18dd21a in the same build. Its timing fix added 80 hold buffers, and the fresh
-timing of the frozen design gave setup at SS of +23.64 ps and hold at FF of +7.58 ps. The session ended before
-its leakage recovery and sign-off had finished, so no layout of the head has passed sign-off, and release 2.0 is
-not declared. The next step is one clean `make signoff`
-of a landed commit, with the record renewed from it.
+Clean run G, `make signoff NUM_CORES=8` of 517bcd4 from a fresh clone and an empty build folder, stopped after 3 h
+29 min in the timing fix's fresh timing: hold at FF was +5.45 ps on the input port band_in_data[44], below the 6 ps
+that the block keeps for the top, with setup at SS at +17.91 ps (`runs/release-2.0.rst`, Clean run G). The repair's
+two-corner session read that path 4.6 ps better, so commit 18dd21a raises the repair's hold margin from 8 to 12 ps.
+Run G went on at 18dd21a in the same build. Its timing fix added 80 hold buffers, and the fresh timing of the
+frozen design gave setup at SS of +23.64 ps and hold at FF of +7.58 ps. Sign-off of that frozen design gave SIGNOFF
+PASS (29 checks, record included, gatesim 24 of 24). The session ended before its leakage recovery and the final
+database's sign-off had finished, and run G is no clean run, so release 2.0 is not declared. The next step is one
+clean `make signoff` of a landed commit, with the record renewed from it.
 
 Release 1.1 adds a copy of the replay record and of the held coefficient beat for each side of the core
 (`runs/record-copies.rst`) and ECO stages that time their routed results as sign-off does, with no pin swaps in the
