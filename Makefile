@@ -29,6 +29,7 @@ LEAKAGE = $(BUILD)/results/asap7/icd_engine/leakage
 FINAL = $(LEAKAGE)
 VIEWS = $(BUILD)/views
 STAMPS = $(BUILD)/stamps
+DONE = $(BUILD)/done
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_SOURCES = $(RTL) flow/config.mk constraints/func.sdc
@@ -76,61 +77,79 @@ $(eval $(call stamp,fix,$(FIX_SOURCES), $(ECO_MARGINS)))
 $(eval $(call stamp,leakage,$(LEAKAGE_SOURCES)))
 
 # flow stages
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+# Each stage's target is a mark that its recipe writes last, since the flow writes a stage's database before its
+# reports and GDS: a session stopped inside a stage then leaves no mark, and the stage runs again from its start.
+$(DONE)/synth: $(STAMPS)/synth.sha
+	@rm -f $@
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	@mkdir -p $(DONE) && touch $@
 
-$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha $(RESULTS)/1_synth.odb
+$(DONE)/floorplan: $(STAMPS)/floorplan.sha $(DONE)/synth
+	@rm -f $@
 	$(ORFS) do-floorplan
+	@mkdir -p $(DONE) && touch $@
 
-$(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
+$(DONE)/place: $(STAMPS)/place.sha $(DONE)/floorplan
+	@rm -f $@
 	$(ORFS) do-place
+	@mkdir -p $(DONE) && touch $@
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
+$(DONE)/cts: $(STAMPS)/cts.sha $(DONE)/place
+	@rm -f $@
 	$(ORFS) do-cts
+	@mkdir -p $(DONE) && touch $@
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
+$(DONE)/route: $(STAMPS)/route.sha $(DONE)/cts
+	@rm -f $@
 	$(ORFS_REPAIR) do-route
+	@mkdir -p $(DONE) && touch $@
 
-$(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
+$(DONE)/finish: $(STAMPS)/finish.sha $(DONE)/route
+	@rm -f $@
 	$(ORFS) do-finish do-gds
+	@mkdir -p $(DONE) && touch $@
 
 
 # fresh timing
 # each ECO stage's result is timed again in new sessions from its 6_final.odb and SPEF, one mode and corner
 # each, and the stage fails below the block's bars: setup at the slow corner in func under 0, hold at the fast
-# corner in either mode under the 6 ps kept for the top. A stage that fails loses its 6_final.odb, so that make
-# does not take it as done; 6_1_fill.odb keeps its result.
+# corner in either mode under the 6 ps kept for the top. A stage that fails writes no mark, so that make does not
+# take it as done, and its databases stay for reading.
 FRESH_TIMING = $(ORFS) FRESH_SETUP_FLOOR=0 FRESH_HOLD_FLOOR=6 RUN_SCRIPT=eco/fresh_timing.tcl \
   RUN_LOG_NAME_STEM=6_2_fresh_timing run
 
-$(FIXED)/6_final.odb: $(STAMPS)/fix.sha $(RESULTS)/6_final.odb
+$(DONE)/fix: $(STAMPS)/fix.sha $(DONE)/finish
+	@rm -f $@
 	mkdir -p $(BUILD)/logs/asap7/icd_engine/fix $(BUILD)/reports/asap7/icd_engine/fix
 	$(ORFS_REPAIR) FLOW_VARIANT=fix ECO_SOURCE=$(abspath $(RESULTS)) $(ECO_MARGINS) RUN_SCRIPT=eco/timing_fix.tcl \
 	  RUN_LOG_NAME_STEM=6_0_timing_fix run
 	$(ORFS) FLOW_VARIANT=fix do-6_report do-gds
 	cp $(FIXED)/6_1_fill.sdc $(FIXED)/6_final.sdc
-	$(FRESH_TIMING) FLOW_VARIANT=fix TIMING_SOURCE=$(abspath $(FIXED)) || { rm -f $@; exit 1; }
+	$(FRESH_TIMING) FLOW_VARIANT=fix TIMING_SOURCE=$(abspath $(FIXED))
+	@mkdir -p $(DONE) && touch $@
 
 # leakage recovery
 # cells are swapped toward RVT by slack on the repaired database, which keeps every footprint and wire, and the
 # flow's final report and GDS stream run again on the result
-$(LEAKAGE)/6_final.odb: $(STAMPS)/leakage.sha $(FIXED)/6_final.odb
+$(DONE)/leakage: $(STAMPS)/leakage.sha $(DONE)/fix
+	@rm -f $@
 	mkdir -p $(BUILD)/logs/asap7/icd_engine/leakage $(BUILD)/reports/asap7/icd_engine/leakage
 	$(ORFS) FLOW_VARIANT=leakage BASE_ODB=$(abspath $(FIXED))/6_final.odb BASE_SDC=$(abspath $(FIXED))/6_final.sdc \
 	  BASE_SPEF=$(abspath $(FIXED))/6_final.spef RUN_SCRIPT=eco/leakage_recovery.tcl \
 	  RUN_LOG_NAME_STEM=6_0_leakage_recovery run
 	$(ORFS) FLOW_VARIANT=leakage do-6_report do-gds
 	cp $(LEAKAGE)/6_1_fill.sdc $(LEAKAGE)/6_final.sdc
-	$(FRESH_TIMING) FLOW_VARIANT=leakage TIMING_SOURCE=$(abspath $(LEAKAGE)) || { rm -f $@; exit 1; }
+	$(FRESH_TIMING) FLOW_VARIANT=leakage TIMING_SOURCE=$(abspath $(LEAKAGE))
+	@mkdir -p $(DONE) && touch $@
 
-synth: $(RESULTS)/1_synth.odb
-floorplan: $(RESULTS)/2_floorplan.odb
-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-finish: $(RESULTS)/6_final.odb
-fix: $(FIXED)/6_final.odb
-leakage: $(LEAKAGE)/6_final.odb
+synth: $(DONE)/synth
+floorplan: $(DONE)/floorplan
+place: $(DONE)/place
+cts: $(DONE)/cts
+route: $(DONE)/route
+finish: $(DONE)/finish
+fix: $(DONE)/fix
+leakage: $(DONE)/leakage
 
 # outline
 # the configuration fixes the outline that flow/floorplan.py derives from the frozen synthesis; this prints the

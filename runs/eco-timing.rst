@@ -8,10 +8,13 @@ judged its slack floor on its own loading, with scan_en free.
 
 Both stages now end with a fresh timing step (eco/fresh_timing.tcl, after the stage's final report). It loads the
 stage's 6_final.odb with the SPEF of that report in four new sessions, one mode and corner each, from the committed
-func and shift constraints with sign-off's case analysis, and prints one table. The step fails the stage when
-setup at the slow corner in func falls under 0 ps or hold at the fast corner in either mode under the 6 ps that the
-block keeps for the top, and the stage then loses its 6_final.odb. The timing fix leaves pin swaps out of
-repair_timing and aims at 20 ps of setup. The leakage recovery loads its input as the fresh step does.
+func and shift constraints with sign-off's case analysis, and prints one table. The step fails the stage when setup
+at the slow corner in func falls under 0 ps or hold at the fast corner in either mode under the 6 ps that the block
+keeps for the top, and the stage then writes no done mark, so that make takes it as not done. Each stage's make
+target is such a mark (in build/icd_engine/done), written last: the flow writes a stage's 6_final.odb before its
+report and GDS, and run G's leakage stage, stopped inside its report when the session ended, had left a 6_final.odb
+that make took as done. The timing fix leaves pin swaps out of repair_timing and aims at 20 ps of setup. The
+leakage recovery loads its input as the fresh step does.
 
 Release 1.0's base database
 ---------------------------
