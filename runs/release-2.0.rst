@@ -499,9 +499,62 @@ equiv 6 of 6, lvs 7 of 7 and drc 3 of 3 (the deck ran on 71 of the die's 351 win
     cell_area_um2=7935.7 wire_length_um=4.6575e+05 power_mw=79.58 period_ns=1 setup_slack_ns=0.023638
     hold_slack_ns=0.007581 timed_endpoints=27378 exceptions=2 excepted_endpoints=0
 
-The fresh timing of the stage equals sign-off's setup and hold to the hundredth of a picosecond. The leakage
-recovery, the views, the final database's sign-off and the own scripts were still running when the session ended;
-none of them has a result here, and the hold census and the layout picture of the two-lane engine were not made.
+The fresh timing of the stage equals sign-off's setup and hold to the hundredth of a picosecond.
 
-Release 2.0 is therefore not declared: run G is not one uninterrupted clean run, and its final database has no
-sign-off. ``runs/signoff.csv`` still holds run F's figures, which the frozen design of run G matched.
+The session ended inside the leakage stage's final report. The flow had already written the stage's
+6_final.odb, and ``make`` took that file as the stage's result, although the report, the GDS and the fresh timing
+had not run: the next ``make signoff`` stopped only because the GDS was missing. Commit 13ea59d makes each stage's
+make target a mark that its recipe writes last (``runs/eco-timing.rst``).
+
+Run G, final database
+---------------------
+
+At the start of the next session the leakage stage's 6_final.odb was removed by hand, and ``make signoff
+NUM_CORES=8`` ran again at 18dd21a in the same clone and build from 00:57 UTC on 25 December, beside clean run H
+(commit 13ea59d). It ran the whole leakage stage, the views, both sign-off configurations and the own scripts, and
+exited 0 at 02:22:59.
+
+The leakage recovery swapped 8,854 cells from SLVT to RVT, 1,743 from SLVT to LVT and 9,786 from LVT to RVT in
+254 s, and its fresh timing passed: setup at SS in func +24.59 ps, hold at FF +11.88 ps in both modes, hold at SS
++34.40 ps. The views gave these mean clock insertions at the registers (``make insertion``): at SS 294.1 ps for
+core_clk and 301.1 ps for axi_clk, at FF 171.3 and 169.0 ps.
+
+.. list-table:: Sign-off of run G (18dd21a), both configurations
+   :header-rows: 1
+
+   * - figure
+     - frozen design (``icd_engine``)
+     - final database (``icd_engine_leakage``)
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup at SS in func, worst path
+     - +23.64 ps, u_vox_out_port.beat[1] to vox_out_data[34]
+     - +24.59 ps, the same path
+   * - hold at FF, func and shift
+     - +7.58 ps, band_in_data[26] into the band in port
+     - +11.88 ps, u_lane_reduction centre_curvature[44] to total_gradient[0] (scan input)
+   * - hold at SS
+     - +25.85 ps
+     - +34.40 ps
+   * - setup at SS in shift
+     - +4,605 ps
+     - +4,599 ps
+   * - power at TT on the workload, of it in the macros
+     - 79.58 mW, 60.45 mW
+     - 78.83 mW, 60.45 mW
+   * - leakage at TT (goal 1.40 mW)
+     - 1.433 mW
+     - 1.318 mW
+   * - static IR drop, VDD and VSS
+     - 0.80% and 0.87%
+     - 0.79% and 0.86%, at clkbuf_leaf_198_core_clk_regs
+
+The own scripts passed: scan-shift, xprop, vt-report, check-floorplan and outline. The Vt report of the final
+database counts 63,694 standard cells: SLVT 2.36% of cells (2.01% of area), LVT 7.05% (9.20%) and RVT 90.58%
+(88.80%), with 27.0 uW of the 1,316 uW leakage in standard cells. ``make hold-census`` counted 2,690 hold buffers
+on the flow's result and 2,770 on the final database, 4.1% of its cells: 1,394 on scan paths, 258 at SRAM pins,
+339 at ports, 673 on other paths and 106 on mixed ones. ``make picture`` drew the two-lane layout for the first
+time.
+
+Run G is still no clean run of one commit, since its layout was made at 517bcd4 and its ECO stages at 18dd21a.
