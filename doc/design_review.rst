@@ -241,7 +241,7 @@ the lane count against the planned size.
      - Bench test=resets case=resets (each reset alone in mid-traffic, an access in the first cycle after it),
        which passed on the two-lane RTL in the sign-off bench run of 2026-12-24 (all 16 bench items). The
        netlist runs passed in the gatesim check (24 of 24 items) of the frozen design's sign-off in run G
-       continued (runs/release-2.0.rst).
+       continued and of both configurations' sign-off in clean run H (runs/release-2.0.rst).
    * - T3
      - Moderate
      - A least core width of about 244 um counted the four bank pairs only. The middle column holds the north
@@ -257,7 +257,8 @@ the lane count against the planned size.
      - The block is held to the whole 3% static drop from its own M9 pins, while the accelerator's grid adds its
        drop above them.
      - None to the limit, which the requirements give for this block. Release 1.1 dropped 0.52% on VDD and
-       0.55% on VSS (clean run E), and the integration notes leave the rest to the accelerator's grid.
+       0.55% on VSS (clean run E), and release 2.0 drops 0.79% and 0.86% (clean run H); the integration notes
+       leave the rest to the accelerator's grid.
      - Sign-off IR analysis with the feed points, and the IR paragraph of the integration notes.
    * - T5
      - Minor

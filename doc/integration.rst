@@ -12,8 +12,9 @@ The top must derive axi_clk from the source of core_clk by a divide by two, so t
 rising edge of core_clk and both arrive at the block's pins in phase. The block times every path between the two
 clocks in one core cycle and has no synchronizer, so a phase error at the pins appears directly as setup or hold on
 those paths. Inside the block the axi_clk root is delayed at the clock tree step until both clocks have the same
-mean insertion within 30 ps at SS. The routed tree no longer keeps that, so the top must balance each clock pin to
-its own insertion below.
+mean insertion within 30 ps at SS. On the routed and extracted tree the timing fix ECO (``eco/root_delay.tcl``)
+takes root delay buffers out again while axi_clk's mean insertion at SS lies more than 10 ps after core_clk's; it
+adds none where axi_clk arrives early. The top must still balance each clock pin to its own insertion below.
 
 .. list-table::
    :header-rows: 1
@@ -22,16 +23,16 @@ its own insertion below.
      - core_clk mean insertion (ps)
      - axi_clk mean insertion (ps)
    * - SS
-     - 349.6
-     - 401.3
+     - 294.1
+     - 301.1
    * - FF
-     - 202.5
-     - 223.2
+     - 171.3
+     - 169.0
 
-The figures are the mean clock arrival at the registers of the final database of clean run E (commit b55af11), one
-corner a session, from ``make insertion`` (``flow/views/insertion.tcl``); clean run C (f7546ba) gave the same. At
-the clock tree step the two means were 383.1 and 385.9 ps at SS. The tree's hold repair raised axi_clk's, and the
-extracted wires of the routed tree lowered core_clk's.
+The figures are the mean clock arrival at the registers of the final database of clean run H (commit 13ea59d),
+one corner a session, from ``make insertion`` (``flow/views/insertion.tcl``); sign-off's clock arrivals of the
+same database agree to the tenth of a picosecond. In clean run H the gap at SS before the timing fix was 9.4 ps,
+so the fix removed no buffer.
 
 In scan shift the top must bypass its divider, so that axi_clk runs at the 100 MHz shift clock in phase with
 core_clk. A divided axi_clk would shift the register port's part of a chain on every second edge only.
@@ -39,11 +40,12 @@ core_clk. A divided axi_clk would shift the register port's part of a chain on e
 Hold margin
 -----------
 
-The block's worst hold slack at FF is +8.26 ps in both modes, from sign-off of the final database of clean run E
-(commit b55af11), as in clean run C. Flat timing across the accelerator's top, with both netlists and their
-parasitics, can read hold inside a block 4 to 6 ps worse than the block timed alone. The block keeps at least 6 ps
-for that, and the top must still check hold flat across the boundary, since no flat timing of the accelerator has
-been run with this block.
+The block's worst hold slack at FF is +11.88 ps in both modes on the final database and +7.58 ps on the frozen
+design (input port band_in_data[26] into the band in port's write register), from sign-off of clean run H (commit
+13ea59d). The leakage recovery's swaps toward RVT raised the worst hold at FF from 7.6 to 11.9 ps in its own log.
+Flat timing across the accelerator's top, with both netlists and their parasitics, can read hold inside a block 4
+to 6 ps worse than the block timed alone. The block keeps at least 6 ps for that, and the top must still check hold
+flat across the boundary, since no flat timing of the accelerator has been run with this block.
 
 Resets
 ------
@@ -58,10 +60,10 @@ Power
 
 The block's grid is fed at its M9 pins. The specification allows 3% of static drop on each rail for the whole chip,
 and the levels share it, since the drop of the accelerator's grid between the bumps and the block's pins adds to the
-block's own. On the final database of clean run E (commit b55af11) the block drops 0.52% on VDD (3.62 mV) and
-0.55% on VSS (3.84 mV), both at band bank 0, from its M9 pins at the workload's power of 85.0 mW (sign-off's IR
-and power analysis), so the accelerator's grid must keep its drop between the bumps and the block's pins within
-2.48% on VDD and 2.45% on VSS.
+block's own. On the final database of clean run H (commit 13ea59d) the block drops 0.79% on VDD (5.56 mV) and
+0.86% on VSS (6.04 mV), both at the clock buffer clkbuf_leaf_198_core_clk_regs, from its M9 pins at the workload's
+power of 78.8 mW (sign-off's IR and power analysis), so the accelerator's grid must keep its drop between the bumps
+and the block's pins within 2.21% on VDD and 2.14% on VSS.
 
 The block's figure is an estimate in one respect. Sign-off adds the power that the specification states for each
 macro (3 mW for each band bank and 4 mW for each column buffer) to the power that the macros' Liberty views give on

@@ -1,16 +1,16 @@
 Release 2.0
 ===========
 
-Release 2.0 is the engine with two lanes. Releases 1.0 and 1.1 had four lanes and synthesized to 82,977 cells, 73%
-over the planned size of about 50,000, with 58% of the cells in the lanes. The specification accepts two to eight
-lanes after trial synthesis and asks for the count that comes nearest the planned size. The trial synthesis
-record (``runs/synthesis-trial.rst``, Two lanes) estimated about 61,000 cells for two lanes, before the logic that
-chooses between a lane's two classes, and about 37,300 cycles per super-voxel on the sustained workload. Two
-lanes therefore meet the bound of 40,000 cycles that the specification sets for four lanes, because the banks and
-not the lanes bound the frame. The record's case for four lanes rested on voxel rate per core area. The
-specification gives the rate as a bound, which two lanes meet, and the accelerator's 32 engines are planned
-around the planned size, so the core area is what the chip spends. The repository holds the two-lane engine
-alone, and release 1.1 stays buildable from commit b55af11.
+Release 2.0 is the engine with two lanes, declared at commit 13ea59d on clean run H (below). Releases 1.0 and 1.1
+had four lanes and synthesized to 82,977 cells, 73% over the planned size of about 50,000, with 58% of the cells in
+the lanes. The specification accepts two to eight lanes after trial synthesis and asks for the count that comes
+nearest the planned size. The trial synthesis record (``runs/synthesis-trial.rst``, Two lanes) estimated about
+61,000 cells for two lanes, before the logic that chooses between a lane's two classes, and about 37,300 cycles per
+super-voxel on the sustained workload. Two lanes therefore meet the bound of 40,000 cycles that the specification
+sets for four lanes, because the banks and not the lanes bound the frame. The record's case for four lanes rested
+on voxel rate per core area. The specification gives the rate as a bound, which two lanes meet, and the
+accelerator's 32 engines are planned around the planned size, so the core area is what the chip spends. The
+repository holds the two-lane engine alone, and release 1.1 stays buildable from commit b55af11.
 
 The change follows the plan's Units, Schedule and Floorplan sections as written for two lanes and the review of
 the two-lane plan (``doc/design_review.rst``, Review of the two-lane engine, findings T1 to T7).
@@ -558,3 +558,160 @@ on the flow's result and 2,770 on the final database, 4.1% of its cells: 1,394 o
 time.
 
 Run G is still no clean run of one commit, since its layout was made at 517bcd4 and its ECO stages at 18dd21a.
+
+Clean run H
+-----------
+
+Clean run H is ``make signoff NUM_CORES=8`` of commit 13ea59d, from a fresh clone with ``build`` linked to a new,
+empty folder under /var/cache, from 00:58:41 UTC on 25 December. Its flow inputs are those of 18dd21a; 13ea59d
+changes only how the Makefile marks a stage as done. Run G's final database (above) shared the machine until
+03:27, and a CI run of commit 2bdb2bf from 03:44 to 04:14. From 05:00 the record and release runs below ran beside
+it from clones of their own. Stage times come from the flow's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - notes
+   * - synthesis
+     - 2.4
+     - 59,881 cells, as in run G
+   * - floorplan and placement
+     - 15.9
+     - global placement 7.7
+   * - clock tree
+     - 7.9
+     -
+   * - global route
+     - 15.4
+     - no overflow
+   * - detailed route
+     - 92.8
+     - 0 violations, 23.5 GB at its peak
+   * - final report and GDS
+     - 6.3
+     -
+   * - timing fix, with its report, GDS and fresh timing
+     - 97
+     - no axi_clk root delay buffer removed (gap 9.4 ps at SS); 80 hold buffers and 12 resized cells; 86
+       changed cells and 15,417 nets routed again, in 78.5 minutes of incremental route (24.9 GB at its peak)
+   * - leakage recovery, with its report, GDS and fresh timing
+     - 20
+     - 8,854 cells from SLVT to RVT, 1,743 from SLVT to LVT and 9,786 from LVT to RVT
+   * - views
+     - 21
+     -
+   * - sign-off of both configurations and the own scripts
+     - 41
+     -
+
+The layout equals run G's: the DEF of the flow's finished layout, of the frozen design and of the final database
+are byte for byte those of run G, so the figures of run G's sections above hold for clean run H as well. Each
+figure below was read from clean run H's own reports.
+
+The timing fix's fresh timing gave setup at SS in func of +23.64 ps and hold at FF of +7.58 ps in both modes, and
+the leakage recovery's +24.59 ps and +11.88 ps. ``make signoff`` exited 0 at 06:19:13, after 5 h 21 min (25.5 GB at
+its peak, in the timing fix). Its verdicts file, with the last line of each sign-off log beside it::
+
+    signoff icd_engine exit 0            SIGNOFF PASS icd_engine: 29 passed
+    signoff icd_engine_leakage exit 0    SIGNOFF PASS icd_engine_leakage: 30 passed
+    scan-shift exit 0
+    xprop exit 0
+    vt-report exit 0
+    check-floorplan exit 0
+    outline exit 0
+
+Both sign-off runs judged the record against run F's record, as committed at 13ea59d, and passed it 16 of 16.
+Not applicable in both were antenna (the kit has no antenna rules), rebuilt, levels and faults, and frozen in
+``icd_engine``, which freezes nothing.
+
+Record and release runs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Once the timing fix and then the leakage recovery had written their marks, ``signoff run ... --record`` ran for
+each configuration in a second clone of 13ea59d, and ``signoff run ... --release`` in a third, each with ``build``
+linked to clean run H's folder and its own ``--out`` under /var/cache, beside the run's own sign-off. The record
+took clean run H's figures (commit e2315da), and the release runs read that record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - verdict
+   * - ``signoff run signoff/icd_engine.toml --record``
+     - SIGNOFF PASS, 28 checks (the record check does not apply to a run that writes the record)
+   * - ``signoff run signoff/icd_engine_leakage.toml --record``
+     - SIGNOFF PASS, 29 checks
+   * - ``signoff run signoff/icd_engine.toml --release``
+     - SIGNOFF PASS, 29 checks, record 16 of 16
+   * - ``signoff run signoff/icd_engine_leakage.toml --release``
+     - SIGNOFF PASS, 30 checks, record 16 of 16
+
+Against release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Clean run H against release 1.1 (clean run E)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0, clean run H
+   * - super-voxel rate and worst update latency
+     - 28,904 cycles, 34 cycles
+     - 37,286 cycles, 36 cycles
+   * - setup at SS in func, frozen design and final database
+     - +30.7 and +30.1 ps
+     - +23.64 and +24.59 ps, u_vox_out_port.beat[1] to vox_out_data[34] in both
+   * - setup at SS in shift, final database
+     - +4.61 ns
+     - +4.60 ns
+   * - hold at FF, both modes, frozen design and final database
+     - +8.26 and +8.26 ps
+     - +7.58 ps (band_in_data[26] into the band in port) and +11.88 ps (a scan input in the lane reduction)
+   * - hold at SS, frozen design and final database
+     - +15.4 ps on the final database
+     - +25.85 and +34.40 ps
+   * - hold cells on the final database (``make hold-census``)
+     - 2,756
+     - 2,770: 1,394 on scan paths, 258 at SRAM pins, 339 at ports, 673 on other paths, 106 on mixed ones
+   * - mean insertion, final database, core_clk and axi_clk (``make insertion``)
+     - SS 349.6 and 401.3 ps, FF 202.5 and 223.2 ps
+     - SS 294.1 and 301.1 ps, FF 171.3 and 169.0 ps
+   * - power at TT on the workload, frozen design and final database
+     - 85.8 and 85.0 mW
+     - 79.58 and 78.83 mW, 60.45 mW of it in the macros
+   * - leakage at TT, final database (goal 1.40 mW), and frozen design
+     - 1.33 mW, 1.49 mW
+     - 1.318 mW (27.0 uW in standard cells), 1.433 mW
+   * - Vt mix of the final database, of cells (of area)
+     - SLVT 1.1% (1.0%), RVT 78.3% (64.2%)
+     - SLVT 2.36% (2.01%), LVT 7.05% (9.20%), RVT 90.58% (88.80%)
+   * - static IR drop, VDD and VSS, final database
+     - 0.52% and 0.55%
+     - 0.79% and 0.86%, at clkbuf_leaf_198_core_clk_regs
+   * - die and core
+     - 39,415 and 35,869 um2
+     - 34,152 and 30,830 um2
+   * - cell area and routed wire length
+     - 10,747.7 um2, 547,687 um
+     - 7,935.7 um2, 465,751 um
+   * - synthesized cells, placed cells (taps aside) and timed endpoints
+     - 82,977, 86,710 and 33,930
+     - 59,871, 63,694 and 27,378
+
+The worst five setup paths at SS in func on the frozen design are those of run G continued, above, and the
+final database keeps the worst of them at +24.59 ps. The DRC deck judged 71 of the die's 351 windows in each
+configuration, and LVS traced the metal to the cells' pins with no device extraction.
+
+``make picture``'s two scripts (``scripts/layout_dump.py``, ``scripts/layout_picture.py``) on clean run H's final
+database drew ``runs/final.png``, byte for byte the picture of run G. ``runs/generated-vt-report.tsv`` now holds
+the output of ``scripts/vt_report.py`` on that database, the same table as run G's ``make vt-report``; release
+1.1's stays at commit b55af11. The hold census, the picture and the Vt report ran from the record run's clone
+while the clean run's own sign-off went on, since they only read its databases.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is the design of commit 13ea59d, built by clean run H, and the commit that adds this section declares
+it. The commits after 13ea59d change the record, the picture, the Vt report and documents only.

@@ -248,6 +248,40 @@ flow's design area less the ten macros (8,730 um2), in um2, taps included; hold 
      - 0 beyond stock
      - 10,748
      - release-1.1.rst
+   * - F (two lanes)
+     - 75e9b19, then 30368af (RTL of 75e9b19), fresh clone, NUM_CORES=8
+     - final database after both ECOs, views, sign-off (failed on the record only, which held release 1.1's
+       figures); a development run
+     - +17.8 (sign-off, SS); +18.3 after the leakage ECO
+     - 0
+     - none, +7.98 at FF on the frozen design, +9.68 on the final database
+     - 0
+     - 0 beyond stock
+     - 7,935 (sign-off, taps aside)
+     - release-2.0.rst
+   * - clean G (two lanes)
+     - 517bcd4 (1d203e9), fresh clone, NUM_CORES=8; ECO stages at 18dd21a
+     - stopped at the timing fix's fresh timing (hold +5.45 ps at FF, under its 6 ps floor); continued at
+       18dd21a to the final database and sign-off of both configurations (passed); a development run
+     - +23.64 (sign-off, SS); +24.59 after the leakage ECO
+     - 0
+     - none, +7.58 at FF on the frozen design, +11.88 on the final database
+     - 0
+     - 0 beyond stock
+     - 8,049
+     - release-2.0.rst
+   * - clean H (two lanes)
+     - 13ea59d (1d203e9), fresh clone, NUM_CORES=8
+     - final database after both ECOs, views, sign-off (passed, record included), record and release runs
+       (passed); release 2.0
+     - +23.64 (sign-off, SS); +24.59 after the leakage ECO
+     - 0
+     - none, +7.58 at FF on the frozen design, +11.88 on the final database
+     - 0
+     - 0 beyond stock
+     - 8,049
+     - release-2.0.rst
 
-RTL freeze is declared at commit 0530e5f, whose RTL every run from flowC on has used. The commit that adds this
-paragraph declares it.
+The four-lane RTL freeze is declared at commit 0530e5f, whose RTL every four-lane run from flowC on has used, with
+one change after it in d637ff9 (the record copies). The commit that adds this paragraph declares it. The two-lane
+RTL is frozen at commit 1d203e9 (release-2.0.rst, RTL freeze).

@@ -9,76 +9,62 @@ macros.
 
 ![Final layout: bank pairs along the north edge, column buffers in the middle, cells coloured by unit](runs/final.png)
 
-The picture is the final database of release 1.1's four-lane engine, clean run E, after its leakage recovery ECO
-(`runs/release-1.1.rst`): macros in dark grey, and each cell in its unit's colour, by name for registers and by
+The picture is the final database of release 2.0's two-lane engine, clean run H, after its leakage recovery ECO
+(`runs/release-2.0.rst`): macros in dark grey, and each cell in its unit's colour, by name for registers and by
 connection for the flat logic. Inserted buffers, the clock tree, logic shared between units and taps are light
-grey.
+grey. Lane 1 lies east of the column buffers; lane 0 lies in two groups, north and west of them.
 
 ## Targets and results
 
-Every figure comes from clean run E, one `make signoff NUM_CORES=8` of commit b55af11 in a fresh clone with an
-empty build folder (`runs/release-1.1.rst`), and equals clean run C's (commit f7546ba, the same flow inputs) to the
-last digit that sign-off prints. The final database is the one after the leakage recovery ECO
-(configuration `icd_engine_leakage`); the frozen design is the routed database after the timing fix (configuration
-`icd_engine`).
+Every figure comes from clean run H, one `make signoff NUM_CORES=8` of commit 13ea59d in a fresh clone with an
+empty build folder (`runs/release-2.0.rst`, Clean run H). The final database is the one after the leakage recovery
+ECO (configuration `icd_engine_leakage`); the frozen design is the routed database after the timing fix
+(configuration `icd_engine`).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| super-voxel rate | at most 40,000 cycles | 28,904 cycles | sign-off bench, test=workload |
-| step path | at most 40 cycles | 34 cycles, worst over every run | sign-off bench, every run |
+| super-voxel rate | at most 40,000 cycles | 37,286 cycles | sign-off bench, test=workload |
+| step path | at most 40 cycles | 36 cycles, worst over every run | sign-off bench, every run |
 | arithmetic | bit-exact against the model | bit-exact in all twelve runs, on the RTL and the netlists | sign-off bench and gatesim |
-| setup at SS, 1.0 GHz | slack not negative | +30.1 ps in func (frozen design +30.7 ps); +4.61 ns in shift | sign-off, both configurations |
-| hold at SS and FF | slack not negative; the block keeps 6 ps at FF for the top | +8.26 ps at FF in both modes, on both databases; +15.4 ps at SS | sign-off, both configurations |
-| static IR drop | at most 3% per rail | 0.52% on VDD, 0.55% on VSS, fed at the M9 pins (an estimate) | sign-off, final database |
-| power | none | 85.0 mW on the workload at TT, 60.4 mW of it in the macros (an estimate) | sign-off, final database |
-| leakage at TT | goal at most 1.40 mW | 1.33 mW, 46.0 uW of it in standard cells; frozen design 1.49 mW | sign-off goal; `make vt-report` |
-| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 1.1% SLVT and 78.3% RVT of cells, 1.0% and 64.2% of area | `make vt-report` (`runs/generated-vt-report.tsv`) |
-| die | goal at most 39,416 um2 | 39,415 um2, 276.48 by 142.56 um | sign-off goal |
-| DRC, LVS, antennas | clean | no judged marker; LVS clean (metal traced to the cells' pins, no device extraction); the kit has no antenna rules | sign-off, both configurations |
+| setup at SS, 1.0 GHz | slack not negative | +24.59 ps in func (frozen design +23.64 ps); +4.60 ns in shift | sign-off, both configurations |
+| hold at SS and FF | slack not negative; the block keeps 6 ps at FF for the top | +11.88 ps at FF in both modes on the final database, +7.58 ps on the frozen design; +34.40 ps at SS (frozen design +25.85 ps) | sign-off, both configurations |
+| static IR drop | at most 3% per rail | 0.79% on VDD, 0.86% on VSS, fed at the M9 pins (an estimate) | sign-off, final database |
+| power | none | 78.8 mW on the workload at TT, 60.4 mW of it in the macros (an estimate) | sign-off, final database |
+| leakage at TT | goal at most 1.40 mW | 1.32 mW, 27.0 uW of it in standard cells; frozen design 1.43 mW | sign-off goal; `make vt-report` |
+| Vt mix | SLVT at most 32%, RVT at least 30% of the standard cells | 2.4% SLVT and 90.6% RVT of cells, 2.0% and 88.8% of area | `make vt-report` (`runs/generated-vt-report.tsv`) |
+| die | goal at most 39,416 um2 | 34,152 um2, 263.52 by 129.6 um | sign-off goal |
+| DRC, LVS, antennas | clean | no judged marker (the deck ran on 71 of the die's 351 windows); LVS clean (metal traced to the cells' pins, no device extraction); the kit has no antenna rules | sign-off, both configurations |
 | frozen design | the leakage ECO changes only threshold flavours | 0 changes to logic, placement, pins, pin order, outline, clock tree and every wire and via layer | sign-off, `icd_engine_leakage` |
-| cells | about 50,000 planned, 100,000 in the specification's limits | 82,977 synthesised, 86,710 placed (taps excluded), 2,756 of them hold cells | sign-off; `make hold-census` |
+| cells | about 50,000 planned, 100,000 in the specification's limits | 59,871 synthesised, 63,694 placed (taps excluded), 2,770 of them hold cells | sign-off; `make hold-census` |
 
 Setup and hold of paths through the SRAMs rest on their typical-only timing views, and the power and IR figures on
 the macro power that the specification states: sign-off marks these figures as estimates.
 
 ## Status
 
-Release 1.1 at commit b55af11 is the signed-off four-lane design, and every figure in the picture and the table
-above comes from its clean run E. The head holds the two-lane engine of release 2.0 (issue: the engine re-sized
-to two lanes, nearest the planned size; reasons in `runs/release-2.0.rst`), which is not yet signed off. Its RTL
-passes the sign-off bench (all 16 items, 37,286 cycles per super-voxel and a worst update latency of 36 cycles)
-and the four-state simulation, synthesizes to 59,881 cells, and its outline, 263.52 by 129.6 um, is derived from
-that synthesis (`doc/specification.rst`, Floorplan).
+Release 2.0 at commit 13ea59d is the signed-off design: the two-lane engine (issue: the engine re-sized to two
+lanes, nearest the planned size; reasons in `runs/release-2.0.rst`). Clean run H, one uninterrupted `make signoff
+NUM_CORES=8` of 13ea59d from a fresh clone and an empty build folder, built every stage, ECO stage and view, gave
+SIGNOFF PASS for `icd_engine` (29 checks) and `icd_engine_leakage` (30), the record check included, and passed
+every own script. `signoff run ... --record` on its databases renewed `runs/signoff.csv`, and `signoff run ...
+--release` passed for both configurations on that record (29 and 30 checks). Every figure in the picture and the
+table above comes from clean run H.
 
-Development run F (`runs/release-2.0.rst`, Run F) built the two-lane layout from commit 75e9b19 and, after a
-stop in the timing fix ECO, went on at 30368af. It gave setup at SS of +17.8 ps on the frozen design and +18.3 ps
-on the final database, hold at FF of +8.0 and +9.7 ps, the two clocks' mean insertions within 7 ps of each other
-at SS and FF, 1.32 mW leakage at TT and 79.0 mW power. Both sign-off configurations failed only on the record,
-which still held release 1.1's figures, and the four-state simulation could not build the RTL of that commit;
-commits 1d203e9 and 517bcd4 mend both, and `runs/signoff.csv` holds run F's figures.
+The two-lane RTL is frozen at commit 1d203e9. In CI of commit 517bcd4 it passed the sign-off bench (16 of 16
+items, bit-exact), coverage (749 of 751 lines, 320 of 321 branches), the mutant draw (28 of 30 and 19 of 20) and
+the four-state simulation. Development runs F and G led to the flow of release 2.0 (`runs/release-2.0.rst`): run
+F's setup repair ended on a net without a global route (RSZ-0074), and clean run G's fresh timing stopped at
++5.45 ps of hold at FF, below the 6 ps that the block keeps for the top, since the repair's two-corner session read
+that input path 4.6 ps better; commit 18dd21a raised the repair's hold margin from 8 to 12 ps. Commit 13ea59d makes
+each flow stage's make target a mark written last, after run G's leakage stage, stopped by the end of a session,
+had left a database that make took as done.
 
-Clean run G, `make signoff NUM_CORES=8` of 517bcd4 from a fresh clone and an empty build folder, stopped after 3 h
-29 min in the timing fix's fresh timing: hold at FF was +5.45 ps on the input port band_in_data[44], below the 6 ps
-that the block keeps for the top, with setup at SS at +17.91 ps (`runs/release-2.0.rst`, Clean run G). The repair's
-two-corner session read that path 4.6 ps better, so commit 18dd21a raises the repair's hold margin from 8 to 12 ps.
-Run G went on at 18dd21a in the same build. Its timing fix added 80 hold buffers, and the fresh timing of the
-frozen design gave setup at SS of +23.64 ps and hold at FF of +7.58 ps. Sign-off of that frozen design gave SIGNOFF
-PASS (29 checks, record included, gatesim 24 of 24). The session ended before its leakage recovery and the final
-database's sign-off had finished, and run G is no clean run, so release 2.0 is not declared. The next step is one
-clean `make signoff` of a landed commit, with the record renewed from it.
+Release 1.1 at commit b55af11 is the four-lane engine (82,977 synthesised cells, `runs/release-1.1.rst`), and stays
+buildable from that commit; release 1.0 stays buildable from commit c9531e3 (`runs/release-1.0.rst`).
 
-Release 1.1 adds a copy of the replay record and of the held coefficient beat for each side of the core
-(`runs/record-copies.rst`) and ECO stages that time their routed results as sign-off does, with no pin swaps in the
-timing fix (`runs/eco-timing.rst`). Release 1.1 is declared at commit b55af11 (`runs/release-1.1.rst`). Clean run
-E, one uninterrupted `make signoff NUM_CORES=8` of b55af11 from a fresh clone and an empty build folder, built
-every stage, ECO stage and view, gave SIGNOFF PASS for `icd_engine` (29 checks passed) and `icd_engine_leakage`
-(30), the record check included, and passed every own script. `signoff run ... --record` then passed for both
-configurations on its databases and left the record as it was, and `signoff run ... --release` passed for both,
-with 29 and 30 checks.
+Open, for release 2.0:
 
-Open, for the head:
-
-- Lane 1 is placed as one group below bank pairs 2 and 3. Lane 0 is in two: the back of its accumulation chain
+- Lane 1 is placed as one group east of the column buffers. Lane 0 is in two: the back of its accumulation chain
   (292 of its 724 registers in run F) lies north of the column buffers beside the lane reduction. No lane guide
   was run, since the split cost no timing at global route and the three guides of the four-lane engine failed
   (`runs/lane-placement.rst`).
@@ -89,19 +75,13 @@ Open, for the head:
   (`runs/release-2.0.rst`, Cells by unit).
 - Three mutants of sign-off's draw survive on the two-lane RTL, two of 30 over all modules and one of 20 in control
   logic; the reasons are in `doc/verification.rst`. The bench is locked, so no survivor has a new test.
-- The DRC deck judges a part of the layout's windows (71 of 351 in run F), as sign-off's report says.
-- Hold at FF on the input ports: run F kept +7.98 ps, clean run G +5.45 ps with the repair's margin of 8 ps,
-  and run G continued at 18dd21a +7.58 ps with 12 ps. The larger margin added 80 hold buffers and made the
-  incremental route redraw 15,417 nets, which took it 89 minutes and the whole timing fix 109.
+- The DRC deck judges a part of the layout's windows (71 of 351), as sign-off's report says.
+- Hold at FF on the frozen design is +7.58 ps, 1.58 ps over the 6 ps kept for the top. The repair's hold margin of
+  12 ps adds 80 hold buffers, after which the incremental route redraws 15,417 nets, and the timing fix takes about
+  110 minutes.
+- The frozen design's leakage at TT is 1.43 mW, over the goal of 1.40 mW that the final database meets.
 - The Makefile's stage stamps hash the flow's command line, NUM_CORES included, so a build folder made with
   another thread count is built again from synthesis.
-
-The two-lane RTL is frozen at commit 1d203e9. In CI of commit 517bcd4 it passed the sign-off bench (16 of 16
-items, bit-exact), coverage (749 of 751 lines, 320 of 321 branches), the mutant draw (28 of 30 and 19 of 20) and
-the four-state simulation, and it synthesizes to 59,881 cells, within the aim of about 65,000. Its gate-level runs
-are part of the clean run's sign-off. The four-lane RTL changed after its freeze of commit 0530e5f once, in
-d637ff9 (the record copies), for the worst-path report of release 1.0's clean run. Release 1.0 stays buildable
-from commit c9531e3 (`runs/release-1.0.rst`).
 
 ## Tools
 
@@ -125,16 +105,14 @@ picture.
     make unit-cells    # cells by unit on the frozen synthesis, the placed design and the final database
     make picture       # runs/final.png from the final database
 
-`make test` is what CI runs (`.ci/run`). In a clean clone of commit 8dc414d with NUM_CORES=6 and an empty HOME it
-passed in 1,201 s (20.0 minutes), most of them in synthesis, placement and the mutants, while the record and
-release runs of clean run E ran beside it. On the two-lane engine it passed in clean clones of 517bcd4 (1,716 s)
-and 18dd21a (2,177 s), each beside a flow on 8 threads in detailed or incremental routing. A stage of the flow
-runs again only when the content of its sources changes. `build/` is a scratch folder and is not kept in the
-repository. In clean run E of release 1.1, on 8 threads, the whole `make signoff` took 2 h 41 min: the flow to
-GDS 79 minutes (46 of them in detailed routing), the ECO stages 53, the views 7 and sign-off with the own scripts
-23. Its memory peaked at 30.8 GB in the timing fix's incremental route, and at 28.7 GB in detailed routing. On the
-two-lane engine, clean run G's detailed routing alone took 93 minutes (23.1 GB at its peak), on a later machine of
-the same kind.
+`make test` is what CI runs (`.ci/run`). On the two-lane engine it passed in clean clones of 517bcd4 (1,716 s),
+18dd21a (2,177 s) and 2bdb2bf (1,758 s), with NUM_CORES=6 and an empty HOME, each beside a flow on 8 threads, most
+of the time in synthesis, placement and the mutants. A stage of the flow runs again only when the content of its
+sources changes, and a stage stopped part way runs again from its start. `build/` is a scratch folder and is not
+kept in the repository. In clean run H of release 2.0, on 8 threads, the whole `make signoff` took 5 h 21 min: the
+flow to GDS 141 minutes (93 of them in detailed routing), the ECO stages 117 (78.5 of them in the timing fix's
+incremental route), the views 21 and sign-off with the own scripts 41, with other runs beside it for most of the
+time. Its memory peaked at 25.5 GB in the timing fix.
 
 ## Layout of the repository
 
