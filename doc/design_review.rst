@@ -80,8 +80,9 @@ below. Bench runs are named as in the testbench, and flow runs by the stage that
      - Moderate
      - axi_clk drives only axi_regs, so its tree is about 200 ps shorter than core_clk's. Every axi to core path
        then needs about 200 ps of hold delay, and core to axi paths lose as much setup.
-     - After the clock tree is built, the axi_clk root is delayed until the mean insertions of both clocks agree
-       within 30 ps at SS and FF.
+     - After the clock tree is built, the axi_clk root is delayed by BUFx2_ASAP7_75t_L buffers until the mean
+       insertions of both clocks agree within 30 ps at SS. The gap at FF is reported, and sign-off times every
+       crossing path at both corners.
      - Clock tree run record with the mean insertion of both clocks at SS and FF and the crossing paths' setup
        and hold. Sign-off timing.
    * - R10

@@ -50,10 +50,15 @@ flat across the boundary, since no flat timing of the accelerator has been run w
 Resets
 ------
 
-Both resets are synchronous and active low, core_rst_n on core_clk and axi_rst_n on axi_clk. Either may be applied
-alone, and each must stay low for at least the minimum length given in the specification, section Resets. An AXI
-transfer in progress at an axi reset gets no response, so the master on the register port must be reset with
-axi_rst_n.
+Both resets are synchronous and active low, core_rst_n on core_clk and axi_rst_n on axi_clk. Each must stay low for
+at least the minimum length given in the specification, section Resets. At power-up both resets must be low
+together, each for at least its minimum length. Either may be released first. After that either may be applied
+alone.
+
+An AXI transfer in progress at an axi reset gets no response, so the master on the register port must be reset with
+axi_rst_n. A core reset withdraws a beat offered on band_out or vox_out without a transfer, and the engine takes no
+more of the abandoned super-voxel's input beats, which the next super-voxel would take as its own first beats. The
+blocks on the five streams must be reset with core_rst_n.
 
 Power
 -----

@@ -206,18 +206,36 @@ Ready and valid
      - The engine is loading and fewer than 25 voxel beats have been accepted
    * - coef_ready
      - The engine is sweeping, its port register and its coefficient holding register are empty, and fewer
-       than 32N beats have been accepted
+       than 32N beats have been accepted. The engine is sweeping from the end of load to the last replay write,
+       gaps between sweeps included.
    * - band_out_valid
      - The engine is unloading and the next of the 4N band beats is ready
    * - vox_out_valid
      - The engine is unloading and the next of the 16 voxel beats is ready
 
-Load starts a few core cycles after a START has been accepted and ends when both input streams have delivered
-all their beats. coef_ready therefore stays low until the band and the voxels are complete. A beat accepted at
-the port moves into the holding register in the next cycle, and the holding register is emptied at the start of
-the frame that accumulates its beat, which is once every four cycles at most. With coef_valid held high one beat
-is accepted in the first cycle of each frame. Unload starts after the last replay write. Every ready and valid of the five streams is low while the engine is idle and
-while the core reset is active.
+The engine's latencies at the streams are these, with core edges counted from the edge of the event named as
+edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - From
+     - To
+   * - The axi_clk edge that accepts a START
+     - band_in_ready and vox_in_ready rise after core edge 2, so the first beat of each can be taken at edge 3
+   * - The last input beat of load, the later of band_in's and vox_in's last beats
+     - coef_ready rises after core edge 2, so the first coefficient beat can be taken at edge 3
+   * - The last replay write
+     - vox_out_valid rises after core edge 3 and band_out_valid after edge 5, so their first beats can be taken
+       at edges 4 and 6. With both readies held high the last output beat is band_out's, at edge 4N + 5, since
+       4N ≥ 16, so unload lasts max(4N, 16) + 2 = 4N + 2 cycles from the first vox_out beat.
+
+Load ends when both input streams have delivered all their beats, so coef_ready stays low until the band and the
+voxels are complete. A beat accepted at the port moves into the holding register in the next cycle, and the
+holding register is emptied at the start of the frame that accumulates its beat, which is once every four cycles
+at most. With coef_valid held high one beat is accepted in the first cycle of each frame. Every ready and valid of
+the five streams is low while the engine is idle and while the core reset is active.
 
 Register port
 -------------
@@ -230,8 +248,9 @@ decodes address bits 11:2 and ignores bits 1:0. Byte lanes are written only wher
 response is OKAY, so s_axi_bresp and s_axi_rresp are always 0.
 
 * Write. The slave waits until s_axi_awvalid and s_axi_wvalid are both high and no write response is pending.
-  It then raises s_axi_awready and s_axi_wready together for one cycle, and the write takes effect at that edge.
-  s_axi_bvalid rises in the next cycle and stays high until s_axi_bready.
+  In the next cycle it raises s_axi_awready and s_axi_wready together for one cycle, and the write takes effect at
+  the edge that ends that cycle. s_axi_bvalid rises in the cycle after that edge and stays high until
+  s_axi_bready.
 * Read. s_axi_arready is high whenever no read response is pending. The value is captured at the edge that
   accepts the address, and s_axi_rvalid rises in the next cycle with s_axi_rdata and stays high until
   s_axi_rready.
@@ -302,23 +321,25 @@ fields are ignored.
    * - 1
      - DONE
      - W1C
-     - Set by each completed super-voxel
+     - Set by each completed super-voxel, at the first axi_clk edge that comes two or more core edges after its
+       last output beat (the later of band_out's and vox_out's last beats)
    * - 2
      - SAT
      - W1C
-     - Set when the sums of a voxel saturated to 40 bits
+     - Set when the sums of a voxel saturated to 40 bits, 19 or 20 core cycles after the acceptance of that
+       voxel's last coefficient beat. A super-voxel's SAT is set before its DONE.
    * - 3
      - START_IGNORED
      - W1C
-     - Set when a START arrived while the engine was busy
+     - Set when a START arrived while the engine was busy, at the next axi_clk edge after the edge that accepted
+       the START
 
 irq is a register on axi_clk that equals DONE and IRQ_ENABLE bit 0. It changes at the same edge as those bits, and
 it falls when DONE is cleared or the enable is written 0. SV_COUNT counts at the edge that sets DONE.
 
 A read accepted in a later axi_clk cycle than an accepted START write returns BUSY = 1 until that super-voxel ends,
-unless the core reset intervenes. When a super-voxel ends,
-BUSY can read 0 for up to one axi_clk cycle before DONE reads 1, so completion is detected by DONE or irq and not
-by BUSY alone.
+unless the core reset intervenes. When a super-voxel ends, BUSY can read 0 for up to one axi_clk cycle before DONE
+reads 1, so completion is detected by DONE or irq and not by BUSY alone.
 
 Requests that meet
 ------------------
@@ -338,6 +359,12 @@ Requests that meet
        at its start, and the next accepted START uses the new ones.
    * - START written while the engine is busy
      - The START is ignored and START_IGNORED is set. The running super-voxel goes on and ends with one DONE.
+   * - START accepted as a super-voxel ends
+     - A START accepted at or before the edge of the last output beat (the later of band_out's and vox_out's
+       last beats) is ignored and sets START_IGNORED. One accepted at any later edge is honoured, and the ending
+       super-voxel's DONE can then be set one axi_clk cycle after it. With the last output beat at core edge B
+       and an axi_clk edge at B + 1, a START accepted at B + 1 starts load, and the ending super-voxel's DONE is
+       set at B + 3.
    * - VIEWS or PRIOR written before a START
      - The START uses the values of every write accepted before it.
    * - A write to CONTROL with bit 0 clear or with s_axi_wstrb bit 0 clear

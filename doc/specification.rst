@@ -286,8 +286,8 @@ The centre x and the neighbours n, s, w' and e' at (row − 1, col), (row + 1, c
    Pg = beta * D
    Ph = beta * 4096
 
-With no data the update moves x to the mean of its four neighbours, with the distance truncated toward zero. This
-holds because 4096 is 4 · 2\ :sup:`10` and the divide scales the quotient by 2\ :sup:`10`.
+With no data and beta > 0, the update moves x to the mean of its four neighbours, with the distance truncated
+toward zero. This holds because 4096 is 4 · 2\ :sup:`10` and the divide scales the quotient by 2\ :sup:`10`.
 
 Totals and saturation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -453,10 +453,13 @@ path less the seven cycles from the last beat to the end of its frame and the th
 first write. The estimate is 7% under the bound of 40,000, which leaves room for stalls on the coefficient stream.
 The voxel streams move during load and unload and add no time.
 
-The reference model gives the exact count for each test case. Without stalls at N = 256 it counts 37,134 cycles.
-On the sustained workload the sign-off bench measured 37,286 cycles per super-voxel (FIGURE sv_cycles) and
-37,260 cycles from start to done of each super-voxel, on the two-lane RTL. The difference from the model is the
-start and done handling, which the model's count leaves out.
+The reference model's count for each test case is an estimate. It counts 2 + 3 + 4 + 1 cycles for the start, the
+end of load, the start of unload and the done, and it takes the gap between sweeps as 24 cycles (35 − 3 − 2 · 4),
+where the table derives 26 from the 36-cycle step path. Without stalls at N = 256 it counts 37,134 cycles, 126
+fewer than the 37,260 cycles from start to done that the sign-off bench measured, and the gaps alone account for
+128 of them (64 · 2). The figures that count are the measured ones: on the two-lane RTL the sign-off bench measured
+37,286 cycles per super-voxel on the sustained workload (FIGURE sv_cycles) and 37,260 cycles from start to done of
+each super-voxel.
 
 The lane count is a fixed constant (LANES in icd_pkg). Two to eight lanes are accepted after trial synthesis, and
 the count is set nearest the planned size of about 50,000 cells. Releases 1.0 and 1.1 were built with four lanes
@@ -856,13 +859,13 @@ clock their own registers, the bank channel registers and the column buffers' re
 tree, their arrival would differ from those registers by up to about 150 ps, and every macro input would need that
 much more hold delay on top of its own 50 ps.
 
-axi_clk drives only axi_regs, about 100 registers, so its tree is about 200 ps shorter than core_clk's. After
-clock tree synthesis a delay is inserted at the axi_clk root until the mean insertion of the two clocks agrees
-within 30 ps at both SS and FF. The delay is built from the core tree's own buffer type so that it follows the
-corners as the core tree does. About 30 paths cross between the clocks (the start flag, VIEWS, PRIOR and the axi
-reset into the core, and the event flags, BUSY and the core reset into axi_regs). A residual skew of 30 ps costs
-those paths as much setup as the clock uncertainty does, and adds at most 30 ps of hold delay to the paths in one
-direction.
+axi_clk drives only axi_regs, about 100 registers, so its tree is about 200 ps shorter than core_clk's. The core
+tree is built from BUFx12_ASAP7_75t_L. After clock tree synthesis a delay of BUFx2_ASAP7_75t_L buffers is inserted
+at the axi_clk root until the mean insertion of the two clocks agrees within 30 ps at SS. The gap at FF is reported
+and not bounded, and sign-off times every crossing path at both corners. About 30 paths cross between the clocks
+(the start flag, VIEWS, PRIOR and the axi reset into the core, and the event flags, BUSY and the core reset into
+axi_regs). A residual skew of 30 ps costs those paths as much setup as the clock uncertainty does, and adds at most
+30 ps of hold delay to the paths in one direction.
 
 Threshold voltage mix
 ---------------------
@@ -876,5 +879,6 @@ Reference model
 ---------------
 
 ``model/icd_model.py`` implements the arithmetic of this document, the bank map and the stream order in Python
-integers, and ``model/make_cases.py`` writes the test cases under ``tests/cases/`` with the expected outputs and the
-model's cycle count without stalls. The testbench compares every output beat with these files.
+integers, and ``model/make_cases.py`` writes the test cases under ``tests/cases/`` with the expected outputs and
+the model's estimate of the cycle count without stalls (section Throughput). The testbench compares every output
+beat with these files.
