@@ -247,10 +247,11 @@ The register port is an AXI4-Lite slave with a 12-bit byte address, 32-bit data 
 decodes address bits 11:2 and ignores bits 1:0. Byte lanes are written only where s_axi_wstrb is set. Every
 response is OKAY, so s_axi_bresp and s_axi_rresp are always 0.
 
-* Write. The slave waits until s_axi_awvalid and s_axi_wvalid are both high and no write response is pending.
-  In the next cycle it raises s_axi_awready and s_axi_wready together for one cycle, and the write takes effect at
-  the edge that ends that cycle. s_axi_bvalid rises in the cycle after that edge and stays high until
-  s_axi_bready.
+* Write. The slave waits for a cycle in which s_axi_awready and s_axi_wready are low, s_axi_awvalid and
+  s_axi_wvalid are both high, and no write response is left unaccepted at the cycle's end (s_axi_bvalid low, or
+  s_axi_bready high). In the next cycle it raises s_axi_awready and s_axi_wready together for one cycle, and the
+  write takes effect at the edge that ends that cycle. s_axi_bvalid rises in the cycle after that edge and stays
+  high until s_axi_bready.
 * Read. s_axi_arready is high whenever no read response is pending. The value is captured at the edge that
   accepts the address, and s_axi_rvalid rises in the next cycle with s_axi_rdata and stays high until
   s_axi_rready.
@@ -326,7 +327,7 @@ fields are ignored.
    * - 2
      - SAT
      - W1C
-     - Set when the sums of a voxel saturated to 40 bits, 19 or 20 core cycles after the acceptance of that
+     - Set when the sums of a voxel saturated to 40 bits, 18 to 20 core cycles after the acceptance of that
        voxel's last coefficient beat. A super-voxel's SAT is set before its DONE.
    * - 3
      - START_IGNORED
